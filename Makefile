@@ -53,9 +53,15 @@ define stage
 	fi
 endef
 
-# Each OpenROAD stage reads the database of the stage before it
+# Each OpenROAD stage reads the database of the stage before it. A Tcl error
+# reaches only the console, so the console goes to a file whose end is shown
+# when the stage fails.
+define run_openroad
+$(OPENROAD) -log $(LOGS)/$(1).log flow/$(1).tcl > $(LOGS)/$(1).out 2>&1 || { tail -5 $(LOGS)/$(1).out; false; }
+endef
+
 define openroad_stage
-	$(call stage,$(1),$(STAMPS)/$(2) flow/$(1).tcl $(FLOW_COMMON),$(OPENROAD) -log $(LOGS)/$(1).log flow/$(1).tcl > /dev/null)
+	$(call stage,$(1),$(STAMPS)/$(2) flow/$(1).tcl $(FLOW_COMMON),$(call run_openroad,$(1)))
 endef
 
 synth:
@@ -67,7 +73,7 @@ synth:
 	  mkdir -p $(dir $(NETLIST)) && cp $(ORFS_RESULTS)/1_2_yosys.v $(NETLIST))
 
 floorplan: synth
-	$(call stage,floorplan,$(STAMPS)/synth flow/floorplan.tcl $(FLOW_COMMON),$(OPENROAD) -log $(LOGS)/floorplan.log flow/floorplan.tcl > /dev/null)
+	$(call stage,floorplan,$(STAMPS)/synth flow/floorplan.tcl $(FLOW_COMMON),$(call run_openroad,floorplan))
 	$(call openroad_stage,tapcell,floorplan)
 	$(call openroad_stage,pdn,tapcell)
 

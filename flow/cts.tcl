@@ -13,8 +13,8 @@
 # share. Of two releases of a library the first is the one the platform lists.
 source [file join [file dirname [info script]] open.tcl]
 
-# The tree is built from SLVT buffers, the fastest flavour, to keep the
-# insertion delay down. Nothing else may use them.
+# The tree and the clock gates are built from SLVT cells, the fastest
+# flavour, to keep the insertion delay down. Nothing else may use them.
 set clock_flavour SL
 suppress_message STA 1111
 foreach family {AO INVBUF OA SEQ SIMPLE} {
@@ -59,6 +59,24 @@ foreach inst [$block getInsts] {
 puts "Disconnected [llength $sram_clocks] SRAM clock pins"
 
 # ------------------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------------------
+
+# The RTL instantiates the smallest gate. On the large banks it drives a long
+# wire to the root of its own subtree, so every gate is built as an SLVT gate
+# of the next size, which has the same function and pins.
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_$clock_flavour]
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr gates
+  }
+}
+puts "Clock gates resized: $gates"
+detailed_placement
+
+# ------------------------------------------------------------------------------
 # Tree
 # ------------------------------------------------------------------------------
 
@@ -66,28 +84,17 @@ puts "Disconnected [llength $sram_clocks] SRAM clock pins"
 # routed on M4 to M7, so M5 stands for all of it.
 set_wire_rc -clock -layer M5
 
+# The wide banks along the SRAM pins made leaf clusters of 50 um, whose wire
+# alone cost 60 ps. Leaves are kept to 20 um.
 set clock_buffers [lmap size {8 12f 16f} {string cat BUFx $size _ASAP7_75t_ $clock_flavour}]
 repair_clock_inverters
 clock_tree_synthesis \
   -buf_list $clock_buffers \
   -root_buf BUFx24_ASAP7_75t_$clock_flavour \
   -sink_clustering_enable \
+  -sink_clustering_size 16 \
+  -sink_clustering_max_diameter 20 \
   -repair_clock_nets
-
-# The constraints drive every input from a BUFx2, which is slow on the long
-# wire to the tree's root. A strong buffer at each clock pin takes that wire.
-set dbu [$block getDbUnitsPerMicron]
-foreach port {clk_core pclk} {
-  set bterm [$block findBTerm $port]
-  lassign [$bterm getFirstPinLocation] found x y
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_$clock_flavour -net [[$bterm getNet] getName] \
-    -location [list [expr {$x / double($dbu) + 2.0}] [expr {$y / double($dbu)}]] \
-    -buffer_name ${port}_pin_buffer -net_name ${port}_pin
-}
-
-# ------------------------------------------------------------------------------
-# SRAMs onto the register tree
-# ------------------------------------------------------------------------------
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -97,6 +104,186 @@ proc driver_of {net} {
   }
   return ""
 }
+
+# The constraints drive every input from a BUFx2, which is slow on the long
+# wire to the tree's root. A strong buffer at each clock pin takes that wire,
+# and a repeater halfway to the roots splits it.
+set dbu [$block getDbUnitsPerMicron]
+foreach port {clk_core pclk} {
+  set bterm [$block findBTerm $port]
+  lassign [$bterm getFirstPinLocation] found x y
+  set pin_x [expr {$x / double($dbu) + 2.0}]
+  set pin_y [expr {$y / double($dbu)}]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_$clock_flavour -net [[$bterm getNet] getName] \
+    -location [list $pin_x $pin_y] -buffer_name ${port}_pin_buffer -net_name ${port}_pin
+
+  # insert_buffer numbers the names that it is given, so the new net is found
+  # through the buffer on the port
+  set pin_net [[[lindex [[$bterm getNet] getITerms] 0] getInst] findITerm Y]
+  set pin_net [$pin_net getNet]
+  set sum_x 0.0
+  set sum_y 0.0
+  set loads 0
+  foreach iterm [$pin_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    set sum_x [expr {$sum_x + $load_x / double($dbu)}]
+    set sum_y [expr {$sum_y + $load_y / double($dbu)}]
+    incr loads
+  }
+  set mid_x [expr {($pin_x + $sum_x / $loads) / 2.0}]
+  set mid_y [expr {($pin_y + $sum_y / $loads) / 2.0}]
+  if {$mid_x - $pin_x > 30.0} {
+    insert_buffer -buffer_cell BUFx24_ASAP7_75t_$clock_flavour -net [$pin_net getName] \
+      -location [list $mid_x $mid_y] -buffer_name ${port}_trunk_buffer -net_name ${port}_trunk
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Balancing buffers
+# ------------------------------------------------------------------------------
+
+# The port that clocks a net, through buffers and clock gates
+proc clock_port {net} {
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match BUF* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      return ""
+    }
+  }
+}
+
+proc remove_clock_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# The tree builder pads the branches ahead of the clock gates by an estimate
+# of each gated subtree, and overshoots, so the padded registers come last.
+# A delay buffer is taken out where every register below it stays no earlier
+# than its clock's earliest register. The latest arrivals come down and the
+# skew does not grow. One buffer per path is taken in a pass.
+set trim_margin 5
+set trimmed 0
+set_propagated_clock [all_clocks]
+for {set pass 0} {$pass < 10} {incr pass} {
+  estimate_parasitics -placement
+  set earliest [dict create]
+  set latest [dict create]
+  set below [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    set net [[$inst findITerm CLK] getNet]
+    set path {}
+    while {1} {
+      set driver [driver_of $net]
+      if {$driver eq ""} break
+      set master [[$driver getMaster] getName]
+      if {[string match BUF* $master]} {
+        if {[string match *delaybuf* [$driver getName]]} {
+          lappend path $driver
+        }
+        set net [[$driver findITerm A] getNet]
+      } elseif {[string match ICG* $master]} {
+        set net [[$driver findITerm CLK] getNet]
+      } else {
+        break
+      }
+    }
+    set port [clock_port [[$inst findITerm CLK] getNet]]
+    if {![dict exists $earliest $port] || $arrival < [dict get $earliest $port]} {
+      dict set earliest $port $arrival
+    }
+    if {![dict exists $latest $port] || $arrival > [dict get $latest $port]} {
+      dict set latest $port $arrival
+    }
+    foreach buffer $path {
+      if {[dict exists $below $buffer]} {
+        lassign [dict get $below $buffer] low high
+        dict set below $buffer [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}] $port]
+      } else {
+        dict set below $buffer [list $arrival $arrival $port]
+      }
+    }
+  }
+  dict for {port arrival} $earliest {
+    puts [format "Pass %d: %s registers from %.1f to %.1f ps" $pass $port $arrival [dict get $latest $port]]
+  }
+
+  set candidates {}
+  dict for {buffer range} $below {
+    lassign $range low high port
+    set name [$buffer getName]
+    set delay [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+    if {$low - $delay >= [dict get $earliest $port] + $trim_margin} {
+      lappend candidates [list $buffer $high]
+    }
+  }
+
+  # Latest first, and none above or below one already taken
+  set chosen [dict create]
+  set above_chosen [dict create]
+  foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+    set buffer [lindex $candidate 0]
+    if {[dict exists $above_chosen $buffer]} continue
+    set ancestors {}
+    set net [[$buffer findITerm A] getNet]
+    set conflict 0
+    while {1} {
+      set driver [driver_of $net]
+      if {$driver eq ""} break
+      if {[dict exists $chosen $driver]} {
+        set conflict 1
+        break
+      }
+      lappend ancestors $driver
+      set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+      if {[$driver findITerm $input] eq "NULL"} break
+      set net [[$driver findITerm $input] getNet]
+    }
+    if {$conflict} continue
+    dict set chosen $buffer 1
+    foreach ancestor $ancestors {
+      dict set above_chosen $ancestor 1
+    }
+  }
+  if {[dict size $chosen] == 0} break
+  foreach buffer [dict keys $chosen] {
+    remove_clock_buffer $buffer
+  }
+  incr trimmed [dict size $chosen]
+}
+puts "Delay buffers taken out: $trimmed"
+
+# ------------------------------------------------------------------------------
+# SRAMs onto the register tree
+# ------------------------------------------------------------------------------
 
 # A net is usable when buffers alone lead from it back to the clock port,
 # since the SRAM clocks are never gated.
@@ -115,16 +302,40 @@ proc root_port {net} {
   }
 }
 
-# Each SRAM gets a buffer of its own beside its clock pin, fed one level above
-# the nearest ungated register leaf. The SRAM is then clocked one buffer ahead
-# of its registers, which eases hold on its inputs, and its pin wire stays
-# short. The inputs have setup to spare.
-set leaves [dict create]
+estimate_parasitics -placement
+
+# Mean register arrival of each clock at the slow corner
+set arrival_sum [dict create clk_core 0.0 pclk 0.0]
+set arrival_count [dict create clk_core 0 pclk 0]
 foreach inst [$block getInsts] {
   if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
-  set leaf [driver_of [[$inst findITerm CLK] getNet]]
-  if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} continue
-  dict set leaves [$leaf getName] $leaf
+  set port [clock_port [[$inst findITerm CLK] getNet]]
+  if {![dict exists $arrival_count $port]} {
+    error "[$inst getName] is not clocked through buffers and gates from a clock port"
+  }
+  dict incr arrival_count $port
+  dict set arrival_sum $port [expr {[dict get $arrival_sum $port] + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+}
+dict for {port count} $arrival_count {
+  puts [format "Mean register arrival of %s: %.1f ps over %d registers" $port [expr {[dict get $arrival_sum $port] / $count}] $count]
+}
+
+# Each SRAM is clocked about this much ahead of the registers' mean, in ps at
+# the slow corner. That clears the hold of its inputs, which is 50 ps at every
+# corner, while setup to the SRAM keeps over 100 ps. Its own buffer stands
+# beside the clock pin, fed from the nearest buffer of the register tree whose
+# output arrives early enough for that.
+set sram_clock_lead 80
+set sram_buffer_delay {30 90}
+
+set candidates {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+  set port [root_port $output]
+  if {$port eq ""} continue
+  lappend candidates [list $inst $port [get_property [get_pins [$inst getName]/Y] arrival_max_rise]]
 }
 
 set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$clock_flavour]
@@ -133,19 +344,23 @@ foreach entry $sram_clocks {
   lassign $entry pin net_name
   set sram [$pin getInst]
   set port [root_port [$block findNet $net_name]]
+  set target [expr {[dict get $arrival_sum $port] / [dict get $arrival_count $port] - $sram_clock_lead}]
   lassign [$pin getAvgXY] found x y
   set best ""
   set best_distance inf
-  foreach leaf [dict values $leaves] {
-    lassign [$leaf getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best_distance && [root_port [[$leaf findITerm A] getNet]] eq $port} {
+  foreach candidate $candidates {
+    lassign $candidate feeder feeder_port arrival
+    if {$feeder_port ne $port} continue
+    if {$arrival > $target - [lindex $sram_buffer_delay 0] || $arrival < $target - [lindex $sram_buffer_delay 1]} continue
+    lassign [$feeder getLocation] feeder_x feeder_y
+    set distance [expr {abs($feeder_x - $x) + abs($feeder_y - $y)}]
+    if {$distance < $best_distance} {
       set best_distance $distance
-      set best $leaf
+      set best $feeder
     }
   }
   if {$best eq ""} {
-    error "no ungated $port leaf near [$sram getName]"
+    error "no $port buffer arrives in time for [$sram getName]"
   }
 
   # The buffer stands just outside the halo, level with the pin
@@ -155,18 +370,14 @@ foreach entry $sram_clocks {
   set buffer [odb::dbInst_create $block $sram_buffer sram_clock_buffer_$index]
   set clock_net [odb::dbNet_create $block sram_clock_$index]
   $clock_net setSigType CLOCK
-  set feeder [driver_of [[$best findITerm A] getNet]]
-  if {$feeder eq "" || ![string match BUF* [[$feeder getMaster] getName]]} {
-    error "the leaf [$best getName] has no buffer ahead of it"
-  }
-  set source_net [[$feeder findITerm A] getNet]
+  set source_net [[$best findITerm Y] getNet]
   [$buffer findITerm A] connect $source_net
   [$buffer findITerm Y] connect $clock_net
   $pin connect $clock_net
   $buffer setLocation $buffer_x $y
   $buffer setPlacementStatus PLACED
-  puts [format "%-50s from %-40s %6.1f um from its leaf" [$sram getName] [$source_net getName] \
-    [expr {$best_distance / double($dbu)}]]
+  puts [format "%-50s from %-40s %6.1f um away, target %5.1f ps" [$sram getName] [$source_net getName] \
+    [expr {$best_distance / double($dbu)}] $target]
   incr index
 }
 global_connect
@@ -179,8 +390,9 @@ set_dont_use [get_lib_cells */*_ASAP7_75t_$clock_flavour]
 # The chain registers of abutted copies face each other, so the north and south
 # ones must arrive together. The tree builder balances clock gate branches
 # coarsely, so a gate whose chain registers lag the earliest of them by more
-# than a buffer delay is moved one buffer up its tree. Late arrivals stand
-# for the slow corner, since the fast one has the early ones.
+# than a buffer delay is moved one buffer up its tree, and so is the clock pin
+# of an ungated chain register that lags. Late arrivals stand for the slow
+# corner, since the fast one has the early ones.
 set chain_cells [concat \
   [get_fanin -to [get_ports {chain_out_data[*] chain_out_valid chain_in_ready}] -startpoints_only -only_cells -flat] \
   [get_fanout -from [get_ports {chain_in_data[*] chain_in_valid chain_out_ready}] -endpoints_only -only_cells -flat]]
@@ -190,41 +402,45 @@ set chain_pins [lsort -unique [lmap cell $chain_cells {
   get_full_name $pin
 }]]
 
-# Gates are moved while their registers lag by more than this, in ps
-set chain_register_spread 15
-set_propagated_clock [all_clocks]
-for {set pass 0} {$pass < 3} {incr pass} {
-  estimate_parasitics -placement
-  set gates [dict create]
-  set earliest inf
-  foreach name $chain_pins {
-    set arrival [get_property [get_pins $name] arrival_max_rise]
-    set earliest [expr {min($earliest, $arrival)}]
-    set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
-    while {1} {
-      set driver [driver_of $net]
-      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
-      set net [[$driver findITerm A] getNet]
-    }
-    if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
-      dict lappend gates [$driver getName] $arrival
-    }
+# A clock pin is moved when its registers lag by more than this, in ps, and
+# only while the move leaves them no earlier than the earliest. Moving a pin
+# adds its load to a net higher up, which slows the rest of that branch, so
+# there is one pass.
+set chain_register_spread 12
+estimate_parasitics -placement
+set groups [dict create]
+set earliest inf
+foreach name $chain_pins {
+  set arrival [get_property [get_pins $name] arrival_max_rise]
+  set earliest [expr {min($earliest, $arrival)}]
+  set register_pin [sta::sta_to_db_pin [get_pins $name]]
+  set net [$register_pin getNet]
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
   }
-  set moved 0
-  dict for {gate arrivals} $gates {
-    set latest [tcl::mathfunc::max {*}$arrivals]
-    puts [format "Chain gate %-40s %3d registers %6.1f to %6.1f ps" $gate [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] $latest]
-    if {$latest - $earliest <= $chain_register_spread} continue
-    set clock_pin [[$block findInst $gate] findITerm CLK]
-    set feeder [driver_of [$clock_pin getNet]]
-    if {$feeder eq "" || ![string match BUF* [[$feeder getMaster] getName]]} continue
-    set upper [[$feeder findITerm A] getNet]
-    $clock_pin disconnect
-    $clock_pin connect $upper
-    puts "Chain gate $gate moved up to [$upper getName]"
-    incr moved
+  if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
+    dict lappend groups [$driver findITerm CLK] $arrival
+  } else {
+    dict lappend groups $register_pin $arrival
   }
-  if {!$moved} break
+}
+dict for {clock_pin arrivals} $groups {
+  set first [tcl::mathfunc::min {*}$arrivals]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set owner [[$clock_pin getInst] getName]
+  puts [format "Chain clock of %-40s %3d registers %6.1f to %6.1f ps" $owner [llength $arrivals] $first $latest]
+  if {$latest - $earliest <= $chain_register_spread} continue
+  set feeder [driver_of [$clock_pin getNet]]
+  if {$feeder eq "" || ![string match BUF* [[$feeder getMaster] getName]]} continue
+  set name [$feeder getName]
+  set saving [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+  if {$first - $saving < $earliest - 5} continue
+  set upper [[$feeder findITerm A] getNet]
+  $clock_pin disconnect
+  $clock_pin connect $upper
+  puts [format "  moved up to %s, about %.1f ps earlier" [$upper getName] $saving]
 }
 
 # ------------------------------------------------------------------------------

@@ -67,11 +67,12 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Hold was repaired with margin after the tree. Repaired again here on the
-# global-route parasitics, it ran over half an hour without progress on the
-# SRAM inputs, so only setup is repaired at this stage.
+# The global-route parasitics make the clock tree slower than the placement
+# estimate did, and scan inputs lost up to 33 ps of hold on the way. With the
+# SRAMs clocked ahead of their registers their inputs need no more repair.
 repair_design
 repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 5
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_repair.rpt

@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------------------
 # scan_stitch.tcl
-# Sixteen scan chains stitched by location
+# Sixteen scan chains stitched by clock branch
 # ------------------------------------------------------------------------------
 
 set stage_input global_place
@@ -102,11 +102,72 @@ puts "Synchronizer first stages: [dict size $first_stage]"
 # Chains
 # ------------------------------------------------------------------------------
 
-# clk_core flops are cut into vertical slices of equal count, one chain each,
-# and every chain runs south to north through its slice.
-set core_flops [lsort -command {apply {{a b} {
-  expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
-}}} [dict get $domain clk_core]]
+# Neighbours in a chain should share a clock branch, or the skew between the
+# branches turns each link into a hold repair. Flops are grouped by their
+# clock gate, and the ungated ones by tile, since the tree clusters its leaves
+# by location. Groups follow each other in a serpentine over vertical strips,
+# and so do the flops inside a group. The list is then cut into chains of
+# equal count.
+set dbu [$block getDbUnitsPerMicron]
+set strip_width [expr {round(16.0 * $dbu)}]
+set flop_strip  [expr {round(3.0 * $dbu)}]
+set tile_size   [expr {round(12.0 * $dbu)}]
+
+proc serpentine {items width} {
+  set keyed {}
+  foreach item $items {
+    lassign $item x y
+    set strip [expr {$x / $width}]
+    set key [expr {$strip % 2 ? -$y : $y}]
+    lappend keyed [list $strip $key $item]
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+}
+
+proc gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
+proc ordered_flops {flops} {
+  global strip_width flop_strip tile_size
+  set groups [dict create]
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set gate [gate_of $inst]
+    if {$gate eq ""} {
+      set gate "tile [expr {$x / $tile_size}] [expr {$y / $tile_size}]"
+    }
+    dict lappend groups $gate [list $x $y $inst]
+  }
+  set centres {}
+  dict for {gate members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign $member x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $members]
+    lappend centres [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $gate]
+  }
+  set result {}
+  foreach centre [serpentine $centres $strip_width] {
+    foreach member [serpentine [dict get $groups [lindex $centre 2]] $flop_strip] {
+      lappend result [lindex $member 2]
+    }
+  }
+  puts "[llength $flops] flops in [dict size $groups] clock groups"
+  return $result
+}
+
+set core_flops [ordered_flops [dict get $domain clk_core]]
 set count [llength $core_flops]
 set chains {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
@@ -114,14 +175,10 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   set last  [expr {($chain + 1) * $count / $core_chains - 1}]
   lappend chains [lrange $core_flops $first $last]
 }
-lappend chains [dict get $domain pclk]
+lappend chains [ordered_flops [dict get $domain pclk]]
 
 set ordered {}
 foreach flops $chains {
-  set flops [lsort -command {apply {{a b} {
-    expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}
-  }}} $flops]
-
   # Move a synchronizer first stage away from the end of its chain
   set end [expr {[llength $flops] - 1}]
   for {set index $end} {$index >= 0 && [dict exists $first_stage [lindex $flops $index]]} {incr index -1} {}

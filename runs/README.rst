@@ -64,3 +64,12 @@ means that the stage did not give the figure.
      - –
      - 38,096
      - r04_clock_tree.rst
+   * - r05
+     - clock tree, chains by clock branch
+     - −4.6
+     - −5
+     - +9.9
+     - –
+     - –
+     - 38,096
+     - r05_chains_and_tree.rst
