@@ -4,6 +4,9 @@
 # ------------------------------------------------------------------------------
 
 THREADS      ?= 8
+
+# Detailed routing is most of the run and runs alone, so it takes more threads
+ROUTE_THREADS ?= 12
 BUILD        ?= build/flow
 RTL_DIR      ?= rtl
 FLOW_HOME    ?= /opt/orfs/flow
@@ -57,11 +60,11 @@ endef
 # reaches only the console, so the console goes to a file whose end is shown
 # when the stage fails.
 define run_openroad
-$(OPENROAD) -log $(LOGS)/$(1).log flow/$(1).tcl > $(LOGS)/$(1).out 2>&1 || { tail -5 $(LOGS)/$(1).out; false; }
+$(if $(2),FLOW_THREADS=$(2) openroad -exit -no_init -threads $(2),$(OPENROAD)) -log $(LOGS)/$(1).log flow/$(1).tcl > $(LOGS)/$(1).out 2>&1 || { tail -5 $(LOGS)/$(1).out; false; }
 endef
 
 define openroad_stage
-	$(call stage,$(1),$(STAMPS)/$(2) flow/$(1).tcl $(FLOW_COMMON),$(call run_openroad,$(1)))
+	$(call stage,$(1),$(STAMPS)/$(2) flow/$(1).tcl $(FLOW_COMMON),$(call run_openroad,$(1),$(3)))
 endef
 
 synth:
@@ -90,7 +93,7 @@ place: scan-stitch
 route: place
 	$(call openroad_stage,cts,place)
 	$(call openroad_stage,grt,cts)
-	$(call openroad_stage,drt,grt)
+	$(call openroad_stage,drt,grt,$(ROUTE_THREADS))
 
 finish: route
 	$(call openroad_stage,finish,drt)
