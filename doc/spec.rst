@@ -279,7 +279,18 @@ reaches every flop. SRAM clock pins are not gated. Their chip enable is.
 
 Scan chains 0 to 14 hold ``clk_core`` flops and are balanced to within one
 flop. Chain 15 holds the ``pclk`` flops. No chain ends on the first stage of a
-synchronizer.
+synchronizer. Within a chain the flops follow each other by clock gate, so a
+chain passes from one clock branch to another only at the edge of a group.
+Hold repair on the scan inputs then stays small.
+
+Each clock tree starts at a strong buffer beside its west pin and is built
+from SLVT buffers, and the clock gates are SLVT cells as well. Each SRAM has a
+clock buffer of its own beside its clock pin, fed from the register tree so
+that the SRAM is clocked about 80 ps ahead of the registers' mean arrival at
+SS. The SRAM inputs need about 50 ps of hold at every corner, while their
+setup has over 100 ps to spare. The limits of the tree are an insertion delay
+of at most 350 ps and a skew of at most 80 ps over the registers at SS, and
+the north and south chain registers within 20 ps of each other.
 
 7. Port timing
 ==============
