@@ -36,7 +36,7 @@ RTL_FILES   = $(sort $(wildcard $(RTL_DIR)/*.sv))
 FLOW_COMMON = flow/open.tcl flow/settings.tcl constraints/uci_sd.sdc
 OPENROAD    = openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: synth floorplan scan-stitch place route finish signoff ci ci-sources ci-flow check-floorplan check-constraints test-check-floorplan clean
+.PHONY: synth floorplan scan-stitch place route finish views signoff ci ci-sources ci-flow check-floorplan check-constraints test-check-floorplan clean
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -98,6 +98,18 @@ route: place
 finish: route
 	$(call openroad_stage,finish,drt)
 
+# Abstract, netlist, constraints and SPEF, and a timing model per corner. Each
+# corner has a session of its own, because with several corners loaded the
+# fast model takes the slow clock-to-output.
+VIEW_CORNERS := ss tt ff
+
+views: finish
+	$(call stage,views,$(STAMPS)/finish flow/views.tcl flow/settings.tcl constraints/uci_sd.sdc,\
+	  for corner in $(VIEW_CORNERS); do \
+	    VIEW_CORNER=$$corner $(OPENROAD) -log $(LOGS)/views_$$corner.log flow/views.tcl \
+	      > $(LOGS)/views_$$corner.out 2>&1 || { tail -5 $(LOGS)/views_$$corner.out; exit 1; }; \
+	  done)
+
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
@@ -107,7 +119,7 @@ finish: route
 # if any of them failed.
 FINAL := $(BUILD)/final.odb
 
-signoff: finish
+signoff: views
 	@status=0; \
 	signoff run signoff/uci_sd.toml || status=1; \
 	SCRIPT_ARGS="$(FINAL)" $(OPENROAD) -log $(LOGS)/check_clocks.log scripts/check_clocks.tcl || status=1; \

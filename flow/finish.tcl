@@ -125,6 +125,10 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
 
+# Extraction alone leaves the timer on the placement estimate. The reports
+# below see the wires only once the SPEF is read back.
+read_spef $build_dir/final.spef
+
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
