@@ -96,20 +96,22 @@ none, and the test or run that covers it. Bench runs are those of
      - Estimate corrected to about 42,400 cells at synthesis plus 5,000 to
        10,000 for hold buffers and the clock tree. ``ENGINES`` is chosen from
        the synthesis count.
-     - Run record of the first synthesis and placement (runs/)
+     - Run records of the first synthesis, the placement and the clock tree
+       (runs/r01, r02, r05: 62,609 cells synthesized, 68,254 after the tree
+       with 2,770 hold buffers)
    * - B2
      - A 60 um west strip leaves engine channels of 24 um at up to 60% local
        density, with 1,042 SRAM pins on their walls.
      - medium
      - West strip about 40 um, channels about 34 um.
-     - Global-route overflow of the floorplan (0 on the four-engine trial;
-       not yet run on three engines)
+     - Global-route overflow of the floorplan: 0 on the four-engine trial
+       and 0 on three engines (runs/r06)
    * - B3
      - Nested gates reach about 394 ps of insertion delay at the far engine.
      - medium
      - No flop behind two gates. Bank enables include the idle condition.
-     - ``scripts/check_clocks.tcl`` after the clock tree (runs/r04):
-       398.6 ps, still over the 350 ps limit
+     - ``scripts/check_clocks.tcl`` after the clock tree: 398.6 ps in
+       runs/r04 and 386.5 ps in runs/r05, still over the 350 ps limit
 
 2. Findings from the second review
 ==================================

@@ -73,3 +73,21 @@ means that the stage did not give the figure.
      - –
      - 38,096
      - r05_chains_and_tree.rst
+   * - r06
+     - global route; detailed route stopped
+     - +1.0
+     - 0
+     - +4.8
+     - 0
+     - 31,476 after one pass (stopped)
+     - 38,096
+     - r06_routing.rst
+   * - r07
+     - RTL freeze and outline
+     - –
+     - –
+     - –
+     - –
+     - –
+     - 38,096
+     - r07_freeze_and_outline.rst
