@@ -45,7 +45,15 @@ set_propagated_clock [all_clocks]
 # Cell pins and rails fill M1, so signal wires start on M2. M8 and M9 carry
 # the grid alone.
 set_routing_layers -signal M2-M7 -clock $clock_layers
-set_global_routing_layer_adjustment M2-M7 0.25
+
+# With one adjustment of 0.25 on every layer, global route loaded M2 to 41%,
+# M3 to 35% and M7 to 2%, and detailed routing left 31,476 violations after
+# its first pass of an hour. The lower layers, which also hold the pin access
+# and the grid's via stacks, are held back so that long wires rise.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4 0.3
+set_global_routing_layer_adjustment M5-M7 0.2
 
 # A failed route still leaves its congestion map and database for a look
 set ::env(QT_QPA_PLATFORM) offscreen
