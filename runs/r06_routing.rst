@@ -50,7 +50,7 @@ long wires rise to the upper layers.
 3. Global route with the new derates
 ====================================
 
-The rerun on the same tree (flow files of ccb0b91) again had no overflow.
+The rerun on the same tree (flow files of 0f22211) again had no overflow.
 Demand moved off M2 and M3, as the following table gives in global-route
 units, and repair on the global-route parasitics left setup at +1.00 ps and
 hold at +4.83 ps after 87 hold buffers. The design then had 68,369 cells and
