@@ -82,8 +82,17 @@ hold at +4.83 ps after 87 hold buffers. The design then had 68,369 cells and
      - 14,617
      - 25,286
 
-The first detailed pass counted 5,164 violations at 30% after 6 minutes,
-against 7,265 after 8 minutes before.
+Detailed routing on 12 threads then ran its first pass in 47 minutes, with a
+quarter fewer violations than before.
+
+::
+
+  [INFO DRT-0199]   Number of violations = 23635.
+  [INFO DRT-0267] cpu time = 08:57:52, elapsed time = 00:46:55, memory = 24534.35 (MB), peak = 27422.52 (MB)
+
+The second pass, slowed for half an hour by a CI run beside it, stood at 80%
+with 7,880 violations after 65 minutes. This record was written at that
+point, and the route had not ended.
 
 4. Static drop estimate
 =======================
