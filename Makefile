@@ -36,7 +36,7 @@ RTL_FILES   = $(sort $(wildcard $(RTL_DIR)/*.sv))
 FLOW_COMMON = flow/open.tcl flow/settings.tcl constraints/uci_sd.sdc
 OPENROAD    = openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: synth floorplan scan-stitch place route finish views signoff ci ci-sources ci-flow check-floorplan check-constraints test-check-floorplan clean
+.PHONY: synth floorplan scan-stitch place route finish views check-models signoff ci ci-sources ci-flow check-floorplan check-constraints test-check-floorplan clean
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -109,6 +109,16 @@ views: finish
 	    VIEW_CORNER=$$corner $(OPENROAD) -log $(LOGS)/views_$$corner.log flow/views.tcl \
 	      > $(LOGS)/views_$$corner.out 2>&1 || { tail -5 $(LOGS)/views_$$corner.out; exit 1; }; \
 	  done)
+
+# Each model against the routed block's port timing, and two abutted copies
+# timed with the models at every corner
+check-models: views
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  SCRIPT_ARGS="$(BUILD) $$corner" $(OPENROAD) -log $(LOGS)/check_models_$$corner.log scripts/check_models.tcl || status=1; \
+	done; \
+	SCRIPT_ARGS="$(BUILD)" $(OPENROAD) -log $(LOGS)/check_abutted.log scripts/check_abutted.tcl || status=1; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Sign-off
