@@ -74,12 +74,12 @@ means that the stage did not give the figure.
      - 38,096
      - r05_chains_and_tree.rst
    * - r06
-     - global route; detailed route stopped
+     - global route; third detailed route not ended
      - +1.0
      - 0
      - +4.8
      - 0
-     - 31,476 after one pass (stopped)
+     - 2,868 after three passes
      - 38,096
      - r06_routing.rst
    * - r07

@@ -90,9 +90,28 @@ quarter fewer violations than before.
   [INFO DRT-0199]   Number of violations = 23635.
   [INFO DRT-0267] cpu time = 08:57:52, elapsed time = 00:46:55, memory = 24534.35 (MB), peak = 27422.52 (MB)
 
-The second pass, slowed for half an hour by a CI run beside it, stood at 80%
-with 7,880 violations after 65 minutes. This record was written at that
-point, and the route had not ended.
+The later passes are given in the following table. The second was slowed
+for half an hour by a CI run beside it. The route had not ended when this
+record was last written, during the fourth pass, so the kinds of the
+remaining violations were not seen (the router reports them every fifth
+pass) and nothing after detailed routing was run on this design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25
+
+   * - Pass
+     - Violations after it
+     - Time (minutes)
+   * - 1
+     - 23,635
+     - 47
+   * - 2
+     - 4,128
+     - 82
+   * - 3
+     - 2,868
+     - 59
 
 4. Static drop estimate
 =======================
