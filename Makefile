@@ -133,10 +133,11 @@ signoff: views
 	@status=0; \
 	signoff run signoff/uci_sd.toml || status=1; \
 	SCRIPT_ARGS="$(FINAL)" $(OPENROAD) -log $(LOGS)/check_clocks.log scripts/check_clocks.tcl || status=1; \
-	SCRIPT_ARGS="$(FINAL) 50 60" $(OPENROAD) -log $(LOGS)/utilization.log scripts/utilization.tcl || status=1; \
+	SCRIPT_ARGS="$(FINAL) 55 57" $(OPENROAD) -log $(LOGS)/utilization.log scripts/utilization.tcl || status=1; \
 	SCRIPT_ARGS="$(FINAL)" $(OPENROAD) -log $(LOGS)/slvt_share.log scripts/slvt_share.tcl || status=1; \
 	tests/scan/run.sh $(FINAL) || status=1; \
 	tests/fourstate/run.sh || status=1; \
+	$(MAKE) check-models || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
