@@ -79,7 +79,7 @@ means that the stage did not give the figure.
      - 0
      - +4.8
      - 0
-     - 2,868 after three passes
+     - 119 after four passes
      - 38,096
      - r06_routing.rst
    * - r07

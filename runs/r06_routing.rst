@@ -92,7 +92,7 @@ quarter fewer violations than before.
 
 The later passes are given in the following table. The second was slowed
 for half an hour by a CI run beside it. The route had not ended when this
-record was last written, during the fourth pass, so the kinds of the
+record was last written, during the fifth pass, so the kinds of the
 remaining violations were not seen (the router reports them every fifth
 pass) and nothing after detailed routing was run on this design.
 
@@ -112,6 +112,9 @@ pass) and nothing after detailed routing was run on this design.
    * - 3
      - 2,868
      - 59
+   * - 4
+     - 119
+     - 37
 
 4. Static drop estimate
 =======================
