@@ -74,12 +74,12 @@ means that the stage did not give the figure.
      - 38,096
      - r05_chains_and_tree.rst
    * - r06
-     - global route; third detailed route not ended
+     - detailed route
      - +1.0
      - 0
      - +4.8
      - 0
-     - 119 after four passes
+     - 0 after six passes
      - 38,096
      - r06_routing.rst
    * - r07

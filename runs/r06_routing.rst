@@ -90,11 +90,20 @@ quarter fewer violations than before.
   [INFO DRT-0199]   Number of violations = 23635.
   [INFO DRT-0267] cpu time = 08:57:52, elapsed time = 00:46:55, memory = 24534.35 (MB), peak = 27422.52 (MB)
 
-The later passes are given in the following table. The second was slowed
-for half an hour by a CI run beside it. The route had not ended when this
-record was last written, during the fifth pass, so the kinds of the
-remaining violations were not seen (the router reports them every fifth
-pass) and nothing after detailed routing was run on this design.
+The passes are given in the following table. The second was slowed for
+half an hour by a CI run beside it. The route ended clean after six passes,
+3 hours 56 minutes in all, with 662,017 um of wire (M2 118,799, M3 186,785,
+M4 162,508, M5 86,738, M6 92,450, M7 14,735) and 797,917 vias.
+
+::
+
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO DRT-0198] Complete detail routing.
+  Routing violations: 0
+
+The finishing stage was started on this database at the end of the session.
+Fill, GDS, extraction, the whole sign-off run and the project's checks on the
+routed design were not run to their end.
 
 .. list-table::
    :header-rows: 1
@@ -115,6 +124,9 @@ pass) and nothing after detailed routing was run on this design.
    * - 4
      - 119
      - 37
+   * - 5, 6
+     - 1, then 0
+     - under 1 each
 
 4. Static drop estimate
 =======================
