@@ -1,13 +1,13 @@
 # ------------------------------------------------------------------------------
 # eco.tcl
-# Setup repair on the routed block by threshold swaps
+# Setup and hold repair on the routed block by threshold swaps
 # ------------------------------------------------------------------------------
 
 # ------------------------------------------------------------------------------
 # Corners
 # ------------------------------------------------------------------------------
 
-# Setup is repaired at the slow corner, and hold is watched at both
+# Setup is repaired at the slow corner, and hold at both
 source [file join [file dirname [info script]] open.tcl]
 
 set clock_flavour SL
@@ -62,8 +62,8 @@ report_tns
 # flavour. The flavours share their footprint and pins, so placement and every
 # wire stay as they are. Repairs that add cells need new wires, and the
 # detailed router of this release rerouted the whole block when it was given
-# the changed nets alone, so hold and slew are repaired at global route. SLVT
-# is taken only by the few cells that LVT leaves short.
+# the changed nets alone, so slew and most of hold are repaired at global
+# route. SLVT is taken only by the few cells that LVT leaves short.
 set setup_margin 5.0
 set faster {R L L SL}
 set swapped [dict create]
@@ -92,6 +92,90 @@ for {set round 0} {$round < 200} {incr round} {
 puts "Threshold swaps: [dict size $swapped] cells in $round rounds"
 dict for {name masters} $swapped {
   puts "  $name [join $masters { to }]"
+}
+
+# ------------------------------------------------------------------------------
+# Hold by threshold swaps
+# ------------------------------------------------------------------------------
+
+# A cell on a short path moves to a slower flavour, the launching register
+# included. A swap stays only while every path through the cell keeps the
+# setup margin, and an endpoint that no swap mends is left for the report.
+set hold_margin 2.0
+
+# The scan inputs are false paths in operation, and their hold in shift mode
+# is the same check
+unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
+set slower {SL L L R}
+
+# Worst slack at any pin of a cell, which for a register includes its own
+# checks, since a slower flavour also needs more setup and hold time
+proc cell_slack {cell delay} {
+  set slacks {}
+  foreach pin [get_pins -of_objects $cell] {
+    set slack [get_property $pin slack_$delay]
+    if {$slack ne "" && $slack ne "INF"} {
+      lappend slacks $slack
+    }
+  }
+  if {![llength $slacks]} {
+    return 1e30
+  }
+  return [tcl::mathfunc::min {*}$slacks]
+}
+
+set hold_swapped [dict create]
+set tried [dict create]
+set unrepaired [dict create]
+for {set round 0} {$round < 400} {incr round} {
+  set paths [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max $hold_margin -sort_by_slack]
+  set path ""
+  foreach candidate_path $paths {
+    if {![dict exists $unrepaired [get_full_name [get_property $candidate_path endpoint]]]} {
+      set path $candidate_path
+      break
+    }
+  }
+  if {$path eq ""} break
+
+  set done 0
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    set cell [get_cells -of_objects $pin]
+    set inst [sta::sta_to_db_inst $cell]
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $tried $name]} continue
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> base flavour]} continue
+    if {[string match ICG* $master]} continue
+    set target [[ord::get_db] findMaster $base[dict get $slower $flavour]]
+    if {$target eq "NULL" || [$target getWidth] != [[$inst getMaster] getWidth]} continue
+    dict set tried $name 1
+    set setup_before [cell_slack $cell max]
+    set hold_before  [cell_slack $cell min]
+    $inst swapMaster $target
+    if {[cell_slack $cell max] < min($setup_before, $setup_margin) ||
+        [cell_slack $cell min] < min($hold_before, $hold_margin)} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      continue
+    }
+    dict set hold_swapped $name [list $master [$target getName]]
+    set done 1
+    break
+  }
+  if {!$done} {
+    dict set unrepaired [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+}
+puts "Hold swaps: [dict size $hold_swapped] cells in $round rounds"
+dict for {name masters} $hold_swapped {
+  puts "  $name [join $masters { to }]"
+}
+puts "Hold endpoints that no swap mends: [dict size $unrepaired]"
+dict for {name slack} $unrepaired {
+  puts [format "  %-60s %7.2f ps" $name $slack]
 }
 
 puts "Routed, after the swaps"

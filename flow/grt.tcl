@@ -78,16 +78,19 @@ report_tns
 # The global-route parasitics make the clock tree slower than the placement
 # estimate did, and scan inputs lost up to 33 ps of hold on the way. With the
 # SRAMs clocked ahead of their registers their inputs need no more repair.
-# The routed, extracted block came out 10 ps worse in setup and 14 ps worse in
-# hold than this stage's estimate, and 7 pins over the slew limit, hence the
-# margins.
+# The routed, extracted block came out 10 ps worse in setup and up to 14 ps
+# worse in hold than this stage's estimate, and 7 pins over the slew limit,
+# hence the margins. A hold margin of 15 ps took 5,254 buffers, since about
+# 5,000 scan paths lie between 10 and 15 ps at FF. With 10 ps about 300
+# endpoints are repaired here, and the few that the route takes below zero
+# are left to the threshold swaps of the routed repair.
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
 
 # The scan inputs carry nothing in operation and are false paths there, but
 # their hold in shift mode is the same check, so it is repaired here too
 unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_repair.rpt
