@@ -118,3 +118,12 @@ means that the stage did not give the figure.
      - –
      - 38,096
      - r10_clock_tree_rework.rst
+   * - r11
+     - clean rebuild through the routed hold and setup repair
+     - +11.0
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 38,096
+     - r11_routed_hold_repair.rst
