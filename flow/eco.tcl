@@ -65,7 +65,31 @@ report_tns
 # the changed nets alone, so slew and most of hold are repaired at global
 # route. SLVT is taken only by the few cells that LVT leaves short.
 set setup_margin 5.0
+set hold_margin  2.0
 set faster {R L L SL}
+
+# The scan inputs are false paths in operation, but their hold in shift mode
+# is the same check. An exception is taken back only as a whole, so the
+# false path returns for setup alone.
+unset_path_exceptions -from [get_ports {scan_in[*]}]
+set_false_path -setup -from [get_ports {scan_in[*]}]
+
+# Worst slack at any pin of a cell, which for a register includes its own
+# checks, since a slower flavour also needs more setup and hold time
+proc cell_slack {cell delay} {
+  set slacks {}
+  foreach pin [get_pins -of_objects $cell] {
+    set slack [get_property $pin slack_$delay]
+    if {$slack ne "" && $slack ne "INF"} {
+      lappend slacks $slack
+    }
+  }
+  if {![llength $slacks]} {
+    return 1e30
+  }
+  return [tcl::mathfunc::min {*}$slacks]
+}
+
 set swapped [dict create]
 for {set round 0} {$round < 200} {incr round} {
   set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
@@ -95,34 +119,68 @@ dict for {name masters} $swapped {
 }
 
 # ------------------------------------------------------------------------------
+# Slew by threshold swaps
+# ------------------------------------------------------------------------------
+
+# The extracted wires of some wide nets are slower than the global-route
+# estimate that repair_design worked from, and their loads see more than the
+# Liberty limit. The driver of such a net moves to a faster flavour, unless
+# that costs hold below its margin.
+proc slew_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+set slew_swapped [dict create]
+for {set round 0} {$round < 10} {incr round} {
+  set drivers [dict create]
+  foreach name [slew_violators] {
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  set count 0
+  foreach name [dict keys $drivers] {
+    set cell [get_cells $name]
+    set inst [sta::sta_to_db_inst $cell]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base flavour]} continue
+    if {[string match ICG* $master]} continue
+    set target [[ord::get_db] findMaster $base[dict get $faster $flavour]]
+    if {$target eq "NULL" || [$target getWidth] != [[$inst getMaster] getWidth]} continue
+    set hold_before [cell_slack $cell min]
+    $inst swapMaster $target
+    if {[cell_slack $cell min] < min($hold_before, $hold_margin)} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      continue
+    }
+    dict set slew_swapped [$inst getName] [list $master [$target getName]]
+    incr count
+  }
+  if {!$count} break
+}
+set remaining [slew_violators]
+puts "Slew swaps: [dict size $slew_swapped] drivers in $round rounds, [llength $remaining] pins still over"
+dict for {name masters} $slew_swapped {
+  puts "  $name [join $masters { to }]"
+}
+
+# ------------------------------------------------------------------------------
 # Hold by threshold swaps
 # ------------------------------------------------------------------------------
 
 # A cell on a short path moves to a slower flavour, the launching register
 # included. A swap stays only while every path through the cell keeps the
 # setup margin, and an endpoint that no swap mends is left for the report.
-set hold_margin 2.0
-
-# The scan inputs are false paths in operation, and their hold in shift mode
-# is the same check
-unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
 set slower {SL L L R}
-
-# Worst slack at any pin of a cell, which for a register includes its own
-# checks, since a slower flavour also needs more setup and hold time
-proc cell_slack {cell delay} {
-  set slacks {}
-  foreach pin [get_pins -of_objects $cell] {
-    set slack [get_property $pin slack_$delay]
-    if {$slack ne "" && $slack ne "INF"} {
-      lappend slacks $slack
-    }
-  }
-  if {![llength $slacks]} {
-    return 1e30
-  }
-  return [tcl::mathfunc::min {*}$slacks]
-}
 
 set hold_swapped [dict create]
 set tried [dict create]
