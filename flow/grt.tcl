@@ -88,8 +88,11 @@ repair_design -slew_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
 
 # The scan inputs carry nothing in operation and are false paths there, but
-# their hold in shift mode is the same check, so it is repaired here too
-unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
+# their hold in shift mode is the same check, so it is repaired here too. An
+# exception is taken back only as a whole, so the false path returns for
+# setup alone.
+unset_path_exceptions -from [get_ports {scan_in[*]}]
+set_false_path -setup -from [get_ports {scan_in[*]}]
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement
