@@ -119,11 +119,20 @@ means that the stage did not give the figure.
      - 38,096
      - r10_clock_tree_rework.rst
    * - r11
-     - clean rebuild through the routed hold and setup repair
+     - clean rebuild, routed repair, whole sign-off run
      - +11.0
      - 0
-     - +2.1
+     - −33.9 (shift), met (func)
      - 0
      - 0
      - 38,096
      - r11_routed_hold_repair.rst
+   * - r12
+     - routed slew repair, whole sign-off run
+     - +12.4
+     - 0
+     - −33.9 (shift), met (func)
+     - 0
+     - 0
+     - 38,096
+     - r12_routed_slew_repair.rst

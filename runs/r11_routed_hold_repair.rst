@@ -181,3 +181,61 @@ by 1.91 ps and hold by 1.97 ps under the flow constraints, took setup to
 +11.00 ps with 10 swaps to a faster flavour (most of them in the result chain),
 and hold to +2.05 ps with one register of engine 1's row store moved from LVT
 to RVT.
+
+5. Whole sign-off run of the clean build
+========================================
+
+The same ``make signoff`` then ran the whole sign-off run and the project's
+own checks on the finished layout. The sign-off run took 29 minutes and gave
+SIGNOFF FAIL, with 25 checks passed, slack and clocks failed and electrical
+open. Lock was not applicable, since the clone had no locked limits beside
+it. The table gives the classes that did not pass and the own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - slack
+     - Setup met at every corner and mode (+11.0 ps). Hold in ``func`` met at
+       every corner, so the pending row of FF hold failed as stale. Hold in
+       ``shift`` missed by 29.2 ps at SS, 31.8 ps at TT and 33.9 ps at FF, on
+       5, 5 and 8 endpoints, all from ``scan_in`` ports into the first
+       register of a chain.
+   * - clocks
+     - Clock slew met at every corner, so the pending row of TT clock slew
+       failed as stale. Nothing else failed.
+   * - electrical
+     - 52 pins over 320 ps at SS, worst 346.3 ps, all loads of nets in engine
+       2's search control.
+   * - ``scripts/check_clocks.tcl``
+     - Insertion 379.3 ps (limit 350), skew 80.4 ps (limit 80), chain
+       registers 11.9 ps apart (limit 20). Misses insertion and skew.
+   * - ``scripts/utilization.tcl``
+     - 54.12% (target 56)
+   * - ``scripts/slvt_share.tcl``
+     - 3.15% (limit 25%)
+   * - scan shift, 16 chains
+     - pass, 13,125 scan flops
+   * - four-state run
+     - pass
+   * - ``make check-models``
+     - Models within 3.5 ps of the block at SS, 2.2 ps at TT and 1.4 ps at
+       FF. Two abutted copies met, worst hold 61.1 ps at FF, worst setup
+       325.5 ps at SS.
+
+``make signoff`` ended 5 h 35 min after it started, with status 2 from the
+failed sign-off checks and the missed insertion, skew and utilization targets.
+
+The tree's estimate at the tree stage (355.5 ps) was 23.8 ps short of the
+routed figure, where the old tree's had been within 1 ps.
+
+The shift-mode misses have one cause. The global-route stage took the
+``func`` false path from ``scan_in`` back with ``unset_path_exceptions
+-hold``, which leaves an exception set for setup and hold in place, so the
+repair never saw those paths. A session on the global-route database shows
+them at -48.2 ps for ``scan_in[0]`` once the false path is removed as a whole
+and set again for setup alone. The histogram of section 2 left them out for
+the same reason. Global route does so from commit ee18728, which has not been
+routed.
