@@ -136,3 +136,12 @@ means that the stage did not give the figure.
      - 0
      - 38,096
      - r12_routed_slew_repair.rst
+   * - r13
+     - clean rebuild, scan-input hold at global route, whole sign-off run
+     - +6.6
+     - 0
+     - −1.0 (shift), +2.1 (func)
+     - 0
+     - 0
+     - 38,096
+     - r13_scan_hold_route.rst
