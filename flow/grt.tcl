@@ -93,7 +93,28 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 # setup alone.
 unset_path_exceptions -from [get_ports {scan_in[*]}]
 set_false_path -setup -from [get_ports {scan_in[*]}]
+
+# In r13 the first register of chain 6 had at least +6.1 ps of hold on this
+# estimate, -7.25 ps in the routed repair and -1.0 ps at sign-off, and no
+# threshold swap could mend a path whose only cell is the RVT input buffer.
+# The repair of the scan inputs therefore aims 15 ps further: in this stage
+# alone their minimum input delay is taken 15 ps earlier, and it is put back
+# after the repair, so the later stages time them as written.
+set references [dict create clk_core [at_mean_arrival clk_core] pclk [at_mean_arrival pclk]]
+set scan_inputs {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set clock [expr {$chain < 15 ? "clk_core" : "pclk"}]
+  lappend scan_inputs [list [get_ports "scan_in\[$chain\]"] [dict get $references $clock]]
+}
+foreach scan_input $scan_inputs {
+  lassign $scan_input port reference
+  set_input_delay {*}$reference -min -15 $port
+}
 repair_timing -hold -hold_margin 10
+foreach scan_input $scan_inputs {
+  lassign $scan_input port reference
+  set_input_delay {*}$reference -min 0 $port
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_repair.rpt
