@@ -94,11 +94,13 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 unset_path_exceptions -from [get_ports {scan_in[*]}]
 set_false_path -setup -from [get_ports {scan_in[*]}]
 
-# In r13 the first register of chain 6 had at least +6.1 ps of hold on this
-# estimate, -7.25 ps in the routed repair and -1.0 ps at sign-off, and no
-# threshold swap could mend a path whose only cell is the RVT input buffer.
-# The repair of the scan inputs therefore aims 15 ps further: in this stage
-# alone their minimum input delay is taken 15 ps earlier, and it is put back
+# The scan inputs' long wires come out faster routed than on this estimate.
+# In r14 the 130 um wire from scan_in[6] to the first register of chain 6
+# got no buffer here, with 15 ps of extra margin, and then missed hold by
+# 8.3 ps in the routed repair, so the estimate was at least 33 ps too slow.
+# No threshold swap can mend a path whose only cell is the RVT input buffer.
+# The repair of the scan inputs therefore aims 40 ps further: in this stage
+# alone their minimum input delay is taken 40 ps earlier, and it is put back
 # after the repair, so the later stages time them as written.
 set references [dict create clk_core [at_mean_arrival clk_core] pclk [at_mean_arrival pclk]]
 set scan_inputs {}
@@ -108,7 +110,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 foreach scan_input $scan_inputs {
   lassign $scan_input port reference
-  set_input_delay {*}$reference -min -15 $port
+  set_input_delay {*}$reference -min -40 $port
 }
 repair_timing -hold -hold_margin 10
 foreach scan_input $scan_inputs {
