@@ -145,3 +145,12 @@ means that the stage did not give the figure.
      - 0
      - 38,096
      - r13_scan_hold_route.rst
+   * - r14
+     - clean rebuild, scan-input margin, routed delay buffers (stopped), whole sign-off run
+     - +11.8
+     - 0
+     - −2.0 (shift), +2.6 (func)
+     - 0
+     - 0
+     - 38,096
+     - r14_routed_buffer_trial.rst
