@@ -136,8 +136,8 @@ apart, 23 of each net (runs/r11). Pitch and offset are the same on every copy,
 so the straps of a column line up and the top-level grid can drop onto them at
 any copy. The exact positions are those of the supply pins in ``uci_sd.lef``.
 
-The static IR drop of the routed macro is 2.00% on VDD (14.0 mV) and 1.05% on
-VSS at TT, with 43.0 mW from the bench's workload (runs/r11). The limit is 3%
+The static IR drop of the routed macro is 1.99% on VDD (13.9 mV) and 1.05% on
+VSS at TT, with 43.0 mW from the bench's workload (runs/r14). The limit is 3%
 per rail. These figures start at the M9 straps. The top level's own drop to
 the straps adds to them.
 
@@ -151,7 +151,7 @@ period of 1017.25 ps and ``pclk`` of 10 ns. In ``shift`` mode (``scan_en`` at
 uncertainty 10 ps in both modes.
 
 The ``clk_core`` tree figures below are the routed, extracted ones of
-runs/r11 at SS.
+runs/r14 at SS.
 
 .. list-table::
    :header-rows: 1
@@ -159,19 +159,19 @@ runs/r11 at SS.
 
    * - Figure at SS
      - Limit
-     - Routed (runs/r11)
+     - Routed (runs/r14)
    * - Latest register arrival
      - 350 ps
-     - 379.3 ps
+     - 380.8 ps
    * - Mean register arrival
      -
-     - 328.5 ps
+     - 328.3 ps
    * - Skew over the registers
      - 80 ps
-     - 80.4 ps
+     - 82.3 ps
    * - North and south chain registers
      - 20 ps
-     - 11.9 ps
+     - 10.8 ps
 
 The models count their arcs from the ``clk_core`` pin, so the macro's tree
 delay is inside them. The top level balances its tree to the latency the views
@@ -180,7 +180,7 @@ same time, and it treats each pin as a sink with the macro's insertion delay
 so that its own registers at the ports are clocked near the macro's mean
 arrival. The port budgets count from that arrival (section 6). The clock pins
 also carry the model writer's minimum and maximum clock tree path arcs, which
-flow/views.tcl leaves as written. runs/r11 gives no figure for the ``pclk``
+flow/views.tcl leaves as written. runs/r14 gives no figure for the ``pclk``
 tree.
 
 6. Port timing
@@ -243,13 +243,13 @@ ports, and the downstream ``chain_in_ready`` returns to the upstream
 copies from one undriven port as a propagated clock, so each model keeps its
 tree delay. Clock uncertainty and derates are those of the constraints. The
 worst setup and hold slack over the 66 chain endpoints must be at least 0 ps.
-On the views of runs/r12 both parts pass. The models differ from the block by
-at most 3.5 ps at SS, 2.2 ps at TT and 1.4 ps at FF, and the abutted copies
-have a worst hold slack of 61.1 ps at FF.
+On the views of runs/r14 both parts pass. The models differ from the block by
+at most 3.4 ps at SS, 2.2 ps at TT and 1.4 ps at FF, and the abutted copies
+have a worst hold slack of 61.7 ps at FF.
 
 8. Status
 =========
 
-The macro is not signed off. The whole sign-off run of runs/r12 passed 27
+The macro is not signed off. The whole sign-off run of runs/r14 passed 28
 checks and left hold in shift mode open, and signoff/pending
 lists every known miss with its figure. The README gives the open items.

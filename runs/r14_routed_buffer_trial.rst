@@ -110,6 +110,9 @@ routed than estimated, but seven registers come out far later:
    * - Register arrival at SS
      - Placement estimate
      - Routed, extracted
+   * - Mean
+     - 336.3 ps
+     - 328.3 ps
    * - Median
      - 336.5 ps
      - 328.1 ps
@@ -178,14 +181,25 @@ before the repair. None was kept.
      - –
      - 395.1 ps
      - 382.2 ps
+   * - far group over 60 um from the rest of its bank clocked by a copy of
+       its gate, fed from the nearest earlier buffer of the main tree
+       (5 copies)
+     - 359.9 ps
+     - 56.4 ps
+     - 386.0 ps
+     - 381.8 ps
 
 Moving padding buffers stopped at 376.4 ps (late) on a register with no
 padding above it. Done after the hook-up, its last move gave the sibling
 branch a buffer that made it the latest, and nothing undoes a move. Feeding
 the far halves from higher up took 11 ps off the latest register on the
 global-route estimate, but the padding then raised the bulk by 3 to 8 ps.
-A far group needs its own clock gate fed from the tree beside it, which was
-not tried.
+Copies of the gates for the five far groups took 20 ps off the latest
+register on the global-route estimate, and the latest became the loader's
+history bank (386.0 ps), whose path holds a delay buffer of the tree builder
+and no padding buffer. The earliest registers also came earlier, so the
+skew grew on both estimates. With the offset of section 4 the copies would
+give about 360 ps routed, still over the limit, so they were not kept.
 
 6. Not run
 ==========
