@@ -250,6 +250,8 @@ have a worst hold slack of 61.7 ps at FF.
 8. Status
 =========
 
-The macro is not signed off. The whole sign-off run of runs/r14 passed 28
-checks and left hold in shift mode open, and signoff/pending
-lists every known miss with its figure. The README gives the open items.
+The macro is not signed off. The whole sign-off run on the layout of
+runs/r15 gives SIGNOFF PASS, but the project's own checks miss the insertion
+delay, the skew and the utilization. signoff/pending lists each miss with its
+figure, and the README gives the open items. The clock, IR and model figures
+above are those of runs/r14, whose tree is the same as that of runs/r15.

@@ -154,3 +154,12 @@ means that the stage did not give the figure.
      - 0
      - 38,096
      - r14_routed_buffer_trial.rst
+   * - r15
+     - global route onward, scan-input margin 40 ps, whole sign-off run (SIGNOFF PASS)
+     - +8.6
+     - 0
+     - +2.1 (shift and func)
+     - 0
+     - 0
+     - 38,096
+     - r15_scan_margin_route.rst
