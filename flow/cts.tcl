@@ -700,4 +700,261 @@ report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_design_area
 
+# ------------------------------------------------------------------------------
+# Balance on a global route
+# ------------------------------------------------------------------------------
+
+# The placement estimate misses long clock wires. In r14 and r15 the latest
+# registers, far groups of two result banks, arrived 33 to 35 ps late through
+# the padding buffers above them and about 40 ps of wire from the rest of
+# their bank, while 99% of the registers lay within 19 ps of the median. A
+# global route ranks the arrivals as the routed block does, so the tree is
+# balanced once more on its parasitics, with the layer settings of the route
+# stage.
+#
+# The lowest padding buffer above a late register comes out. It stands beside
+# its only load, so no wire changes. Where none may come out, a far group gets
+# a copy of its clock gate in place of the buffer at the end of its long wire.
+# The copy drives the group's registers directly, so it is fed from the
+# nearest ungated net that brings them near the median. No register below a
+# change may come earlier than the floor, and the chain port registers, whose
+# north and south arrivals are matched, move all together or not at all.
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4 0.3
+set_global_routing_layer_adjustment M5-M7 0.2
+global_route
+estimate_parasitics -global_routing
+
+proc clock_input {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match BUF* $master]} {
+    return [$inst findITerm A]
+  } elseif {[string match ICG* $master]} {
+    return [$inst findITerm CLK]
+  }
+  return ""
+}
+
+proc is_register {inst} {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+
+proc pin_arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+# Earliest and latest register below a clock pin, and the number of chain
+# port registers among them
+proc balance_span {iterm} {
+  global balance_spans chain_registers
+  set inst [$iterm getInst]
+  if {[is_register $inst]} {
+    set arrival [pin_arrival $iterm]
+    set span [list $arrival $arrival [dict exists $chain_registers [$inst getName]]]
+  } else {
+    set span {inf -inf 0}
+    set output [clock_output $inst]
+    if {$output ne ""} {
+      foreach load [clock_loads [$output getNet]] {
+        lassign [balance_span $load] low high chain
+        set span [list [expr {min([lindex $span 0], $low)}] [expr {max([lindex $span 1], $high)}] \
+          [expr {[lindex $span 2] + $chain}]]
+      }
+    }
+  }
+  dict set balance_spans $iterm $span
+  return $span
+}
+
+# Clock pins from a register up to the port, each with the buffer or gate
+# that drives its net
+proc clock_path {register} {
+  set path {}
+  set pin $register
+  while {1} {
+    set driver [driver_of [$pin getNet]]
+    if {$driver eq ""} break
+    lappend path [list $pin $driver]
+    set pin [clock_input $driver]
+    if {$pin eq ""} break
+  }
+  return $path
+}
+
+proc distance {first second} {
+  lassign [$first getLocation] x1 y1
+  lassign [$second getLocation] x2 y2
+  return [expr {(abs($x1 - $x2) + abs($y1 - $y2)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+set chain_registers [dict create]
+foreach name $chain_pins {
+  dict set chain_registers [[[sta::sta_to_db_pin [get_pins $name]] getInst] getName] 1
+}
+
+# Ceiling and floor against the median register arrival of the first pass,
+# in ps at the slow corner with the late derate. This global route has no pin
+# access and reads about 20 ps earlier than the route stage's. The ceiling
+# brings the latest registers down to about the 99th percentile of r15, and
+# the window keeps the skew well below its limit. A clock wire longer than
+# far_wire, in um, marks a far group.
+set balance_ceiling 17
+set balance_window  64
+set balance_passes  6
+set far_wire        40.0
+set port_net [[$block findBTerm clk_core] getNet]
+set removed_count 0
+set copy_count 0
+for {set pass 0} {$pass < $balance_passes} {incr pass} {
+  set balance_spans [dict create]
+  foreach root [clock_loads $port_net] {
+    balance_span $root
+  }
+  set arrivals {}
+  dict for {iterm span} $balance_spans {
+    if {[is_register [$iterm getInst]]} {
+      lappend arrivals [list $iterm [lindex $span 0]]
+    }
+  }
+  set arrivals [lsort -real -index 1 $arrivals]
+  if {$pass == 0} {
+    set median [lindex $arrivals [expr {[llength $arrivals] / 2}] 1]
+    set ceiling [expr {$median + $balance_ceiling}]
+    set floor [expr {$ceiling - $balance_window}]
+  }
+  set late [lreverse [lmap entry $arrivals {
+    if {[lindex $entry 1] <= $ceiling} continue
+    set entry
+  }]]
+  puts [format "Balance pass %d: %d registers from %.1f to %.1f ps, %d above %.1f, floor %.1f" \
+    $pass [llength $arrivals] [lindex $arrivals 0 1] [lindex $arrivals end 1] [llength $late] $ceiling $floor]
+
+  # Ungated nets, with their driver and arrival
+  set ungated {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK" || [root_port $output] ne "clk_core"} continue
+    lappend ungated [list $inst [pin_arrival [$inst findITerm Y]]]
+  }
+
+  # Latest first. A change is made once in a pass, and never together with
+  # one above or below it.
+  set removals [dict create]
+  set copies [dict create]
+  set above_changed [dict create]
+  foreach entry $late {
+    set path [clock_path [lindex $entry 0]]
+    set below_changed 0
+    foreach step $path {
+      if {[dict exists $removals [lindex $step 1]] || [dict exists $copies [lindex $step 1]]} {
+        set below_changed 1
+      }
+    }
+    if {$below_changed} continue
+
+    set change ""
+    foreach step $path {
+      lassign $step pin driver
+      if {[dict exists $above_changed $driver] || ![string match delaybuf* [$driver getName]]} continue
+      if {[llength [clock_loads [$pin getNet]]] != 1} continue
+      lassign [dict get $balance_spans $pin] low high chain
+      if {$chain != 0 && $chain != [dict size $chain_registers]} continue
+      set gain [expr {[pin_arrival $pin] - [pin_arrival [$driver findITerm A]]}]
+      if {$low - $gain < $floor} continue
+      set change $driver
+      dict set removals $driver 1
+      break
+    }
+
+    # The far group's buffer is the lowest buffer below the gate whose input
+    # wire is long
+    if {$change eq ""} {
+      set gate ""
+      set far ""
+      foreach step $path {
+        lassign $step pin driver
+        set inst [$pin getInst]
+        if {$far eq "" && [string match BUF* [[$inst getMaster] getName]] && [distance $inst $driver] > $far_wire} {
+          set far $inst
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+          set gate $driver
+          break
+        }
+      }
+      if {$gate ne "" && $far ne "" && ![dict exists $above_changed $far]} {
+        lassign [dict get $balance_spans [$far findITerm A]] low high chain
+        set reference [expr {$median - [pin_arrival [$gate findITerm GCLK]] + [pin_arrival [$gate findITerm CLK]]}]
+        set feeder ""
+        set best inf
+        foreach candidate $ungated {
+          lassign $candidate inst arrival
+          if {$arrival > $reference || $arrival < $reference - 15.0} continue
+          if {[distance $inst $far] < $best} {
+            set best [distance $inst $far]
+            set feeder $inst
+          }
+        }
+        if {$chain == 0 && $feeder ne ""} {
+          set change $far
+          dict set copies $far [list $gate $feeder]
+        }
+      }
+    }
+    if {$change eq ""} continue
+    set above 0
+    foreach step $path {
+      if {$above} {
+        dict set above_changed [lindex $step 1] 1
+      }
+      if {[lindex $step 1] eq $change} {
+        set above 1
+      }
+    }
+  }
+  if {![dict size $removals] && ![dict size $copies]} break
+
+  foreach buffer [dict keys $removals] {
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    set load [lindex [clock_loads $output] 0]
+    puts [format "  %-40s out, above %s" [$buffer getName] [[$load getInst] getName]]
+    $load disconnect
+    $load connect $input
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+  dict for {far source} $copies {
+    lassign $source gate feeder
+    set copy [odb::dbInst_create $block [$gate getMaster] gate_copy_$copy_count]
+    foreach pin {ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$copy findITerm CLK] connect [[$feeder findITerm Y] getNet]
+    [$copy findITerm GCLK] connect [[$far findITerm Y] getNet]
+    set input [[$far findITerm A] getNet]
+    lassign [$far getLocation] x y
+    odb::dbInst_destroy $far
+    if {![llength [clock_loads $input]]} {
+      odb::dbInst_destroy [driver_of $input]
+      odb::dbNet_destroy $input
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    puts [format "  %-40s copy of %s fed from %s" [$copy getName] [$gate getName] [$feeder getName]]
+    incr copy_count
+  }
+  incr removed_count [dict size $removals]
+  if {[dict size $copies]} {
+    detailed_placement
+  }
+  global_route
+  estimate_parasitics -global_routing
+}
+puts "Padding buffers taken out: $removed_count, gate copies: $copy_count"
+
 write_db $build_dir/cts.odb
