@@ -117,8 +117,10 @@ foreach scan_input $scan_inputs {
   lassign $scan_input port reference
   set_input_delay {*}$reference -min 0 $port
 }
+# In r16 one repair buffer found no free site within the legalizer's default
+# reach of 500 sites and 100 rows, about 27 um, so the reach is 60 um.
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement 60
 global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_repair.rpt
 check_placement -verbose
 global_connect
