@@ -163,3 +163,12 @@ means that the stage did not give the figure.
      - 0
      - 38,096
      - r15_scan_margin_route.rst
+   * - r16
+     - clock tree onward, clock balance on a global route, whole sign-off run (SIGNOFF PASS)
+     - +8.8
+     - 0
+     - +5.4 (shift and func)
+     - 0
+     - 0
+     - 38,096
+     - r16_clock_balance_route.rst
