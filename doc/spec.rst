@@ -1,6 +1,6 @@
-==============================
+===============================
 uci_sd UCI sphere decoder macro
-==============================
+===============================
 
 1. Description
 ==============
@@ -275,7 +275,9 @@ the constraints.
 Every clock gate is a ``clock_gate`` instance written in the RTL with its test
 enable on ``scan_en``. Gates sit on register banks, never in series, and each
 gate's enable is ORed with its domain's synchronized reset so that a reset
-reaches every flop. SRAM clock pins are not gated. Their chip enable is.
+reaches every flop. SRAM clock pins are not gated. Their chip enable is. The
+clock tree stage may copy a gate for a group of its registers that lies far
+from the rest of the bank. The copy shares the gate's enable and test enable.
 
 Scan chains 0 to 14 hold ``clk_core`` flops and are balanced to within one
 flop. Chain 15 holds the ``pclk`` flops. No chain ends on the first stage of a
@@ -284,7 +286,9 @@ chain passes from one clock branch to another only at the edge of a group.
 Hold repair on the scan inputs then stays small.
 
 Each clock tree starts at a strong buffer beside its west pin and is built
-from SLVT buffers, and the clock gates are SLVT cells as well. Each SRAM has a
+from SLVT buffers, and the clock gates are SLVT cells as well. The tree is
+balanced on a placement estimate and then once more on a global route, which
+sees the long clock wires that the estimate misses. Each SRAM has a
 clock buffer of its own beside its clock pin, fed from the register tree so
 that the SRAM is clocked about 80 ps ahead of the registers' mean arrival at
 SS. The SRAM inputs need about 50 ps of hold at every corner, while their
