@@ -112,8 +112,8 @@ none, and the test or run that covers it. Bench runs are those of
      - No flop behind two gates. Bank enables include the idle condition.
      - ``scripts/check_clocks.tcl`` after the clock tree: 398.6 ps in
        runs/r04 and 386.5 ps in runs/r05, 387.2 ps on the routed,
-       extracted design in runs/r08 and 379.3 ps in runs/r11, still over the
-       350 ps limit
+       extracted design in runs/r08 and 379.3 ps in runs/r11, and 346.1 ps
+       in runs/r16, within the 350 ps limit
 
 2. Findings from the second review
 ==================================

@@ -136,8 +136,8 @@ apart, 23 of each net (runs/r11). Pitch and offset are the same on every copy,
 so the straps of a column line up and the top-level grid can drop onto them at
 any copy. The exact positions are those of the supply pins in ``uci_sd.lef``.
 
-The static IR drop of the routed macro is 1.99% on VDD (13.9 mV) and 1.05% on
-VSS at TT, with 43.0 mW from the bench's workload (runs/r14). The limit is 3%
+The static IR drop of the routed macro is 2.00% on VDD (14.0 mV) and 1.10% on
+VSS at TT, with 43.1 mW from the bench's workload (runs/r16). The limit is 3%
 per rail. These figures start at the M9 straps. The top level's own drop to
 the straps adds to them.
 
@@ -151,7 +151,7 @@ period of 1017.25 ps and ``pclk`` of 10 ns. In ``shift`` mode (``scan_en`` at
 uncertainty 10 ps in both modes.
 
 The ``clk_core`` tree figures below are the routed, extracted ones of
-runs/r14 at SS.
+runs/r16 at SS.
 
 .. list-table::
    :header-rows: 1
@@ -159,19 +159,19 @@ runs/r14 at SS.
 
    * - Figure at SS
      - Limit
-     - Routed (runs/r14)
+     - Routed (runs/r16)
    * - Latest register arrival
      - 350 ps
-     - 380.8 ps
-   * - Mean register arrival
+     - 346.1 ps
+   * - Mean register arrival, as sign-off reports it
      -
-     - 328.3 ps
+     - 325.9 ps
    * - Skew over the registers
      - 80 ps
-     - 82.3 ps
+     - 44.5 ps
    * - North and south chain registers
      - 20 ps
-     - 10.8 ps
+     - 9.7 ps
 
 The models count their arcs from the ``clk_core`` pin, so the macro's tree
 delay is inside them. The top level balances its tree to the latency the views
@@ -180,7 +180,7 @@ same time, and it treats each pin as a sink with the macro's insertion delay
 so that its own registers at the ports are clocked near the macro's mean
 arrival. The port budgets count from that arrival (section 6). The clock pins
 also carry the model writer's minimum and maximum clock tree path arcs, which
-flow/views.tcl leaves as written. runs/r14 gives no figure for the ``pclk``
+flow/views.tcl leaves as written. runs/r16 gives no figure for the ``pclk``
 tree.
 
 6. Port timing
@@ -243,15 +243,15 @@ ports, and the downstream ``chain_in_ready`` returns to the upstream
 copies from one undriven port as a propagated clock, so each model keeps its
 tree delay. Clock uncertainty and derates are those of the constraints. The
 worst setup and hold slack over the 66 chain endpoints must be at least 0 ps.
-On the views of runs/r14 both parts pass. The models differ from the block by
-at most 3.4 ps at SS, 2.2 ps at TT and 1.4 ps at FF, and the abutted copies
-have a worst hold slack of 61.7 ps at FF.
+On the views of runs/r16 both parts pass. The models differ from the block by
+at most 3.3 ps at SS, 1.7 ps at TT and 1.3 ps at FF, and the abutted copies
+have a worst hold slack of 62.2 ps at FF.
 
 8. Status
 =========
 
 The macro is not signed off. The whole sign-off run on the layout of
-runs/r15 gives SIGNOFF PASS, but the project's own checks miss the insertion
-delay, the skew and the utilization. signoff/pending lists each miss with its
-figure, and the README gives the open items. The clock, IR and model figures
-above are those of runs/r14, whose tree is the same as that of runs/r15.
+runs/r16 gives SIGNOFF PASS and the clock tree meets its limits, but the
+project's own check of utilization misses its target. signoff/pending lists
+the miss with its figure, and the README gives the open items. The clock, IR
+and model figures above are those of runs/r16.
