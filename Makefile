@@ -100,7 +100,7 @@ eco: route
 	$(call stage,eco,$(STAMPS)/drt flow/eco.tcl flow/extract.tcl $(FLOW_COMMON),$(call run_openroad,eco))
 
 finish: eco
-	$(call openroad_stage,finish,eco)
+	$(call stage,finish,$(STAMPS)/eco flow/finish.tcl flow/netlist.tcl $(FLOW_COMMON),$(call run_openroad,finish))
 
 # GDS, abstract, netlist, constraints of both modes and SPEF, and a timing
 # model per corner. Each corner has a session of its own, because with several
@@ -109,7 +109,7 @@ finish: eco
 VIEW_CORNERS := ss tt ff
 
 views: finish
-	$(call stage,views,$(STAMPS)/finish flow/views.tcl flow/settings.tcl constraints/uci_sd.sdc,\
+	$(call stage,views,$(STAMPS)/finish flow/views.tcl flow/netlist.tcl flow/settings.tcl constraints/uci_sd.sdc,\
 	  pids=""; \
 	  for session in $(VIEW_CORNERS) shift; do \
 	    if [ $$session = shift ]; then corner=ss; mode=shift; else corner=$$session; mode=func; fi; \

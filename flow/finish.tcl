@@ -10,6 +10,7 @@
 # Final timing is reported at the slow and the fast corner. Both corners must
 # exist before the database is read, so this stage opens the database itself.
 source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] netlist.tcl]
 
 set clock_flavour SL
 suppress_message STA 1111
@@ -102,8 +103,7 @@ foreach bterm [$block getBTerms] {
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 
-set physical_only [lmap master [get_lib_cells -quiet {*/TAPCELL* */FILLER* */DECAP*}] {get_name $master}]
-write_verilog -remove_cells $physical_only $build_dir/final.v
+write_logic_netlist $build_dir/final.v
 
 # ------------------------------------------------------------------------------
 # GDS

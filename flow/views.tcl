@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] netlist.tcl]
 
 set flow_dir  [file normalize [file dirname [info script]]]
 set build_dir $::env(FLOW_BUILD)
@@ -201,8 +202,7 @@ if {$corner eq "ss"} {
   }
   puts "uci_sd.lef: [dict size $lef_layers] pins on their layers, $width by $height um"
 
-  set physical_only [lmap master [get_lib_cells -quiet {*/TAPCELL* */FILLER* */DECAP*}] {get_name $master}]
-  write_verilog -remove_cells $physical_only $build_dir/uci_sd.v
+  write_logic_netlist $build_dir/uci_sd.v
   write_sdc -no_timestamp $build_dir/uci_sd_func.sdc
 
   if {![file exists $build_dir/final.gds]} {
