@@ -226,3 +226,12 @@ means that the stage did not give the figure.
      - 0
      - 36,774
      - r21_signoff_56pct.rst
+   * - r25
+     - whole ``make signoff`` of commit 3fcc702 and the release run (SIGNOFF PASS), release 1.0
+     - +14.4
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 36,774
+     - r25_release.rst
