@@ -14,7 +14,8 @@ The outline, pin, grid, obstruction and scan figures of this document were
 read from the databases of r21, a build of the current outline. Its power grid
 database holds the pins placed at floorplan together with the supply pins, and
 its scan-stitched database holds the chains. The routed figures come from the
-routed block of r21 and its sign-off run r23, whose layout is the release's.
+routed block of r21 and its sign-off run r23, and from r25, the release build
+of commit 3fcc702, whose layout is that of r21 exactly.
 
 2. Views
 ========
@@ -222,8 +223,8 @@ straps keep their offsets from the south edge of each copy, and the die height
 is not a whole number of their pitch. The top strap of a net in one copy and
 the bottom strap of that net in the copy above therefore lie 12.96 um apart.
 
-The static IR drop of the routed macro is 0.93% on VDD (6.5 mV) and 1.24% on
-VSS (8.6 mV) at TT, with 42.6 mW from the bench's workload (r23). The limit is
+The static IR drop of the routed macro is 0.94% on VDD (6.6 mV) and 1.24% on
+VSS (8.6 mV) at TT, with 42.8 mW from the bench's workload (r25). The limit is
 3% per rail. These figures start at the M9 supply pins, fed over their whole
 length, and the top level's own drop to the pins adds to them, so the 3% is
 shared between the macro and the chip.
@@ -436,10 +437,59 @@ upstream copy. A test of the script may leave out the SPEF by setting
 ``FLAT_WITHOUT_SPEF=1``, and its report then says that the figures are not for
 sign-off.
 
-On the views of r21 the model and abutted checks pass. The models differ from
-the block by at most 3.7 ps at SS, 2.3 ps at TT and 1.5 ps at FF, and the
-abutted copies have a worst hold slack of 62.8 ps at FF. The flat check
-stopped on r21 at the filler cells left in ``uci_sd.v``.
+On the views of r25 the model, abutted and flat checks pass. The models differ
+from the block by at most 3.7 ps at SS, 2.3 ps at TT and 1.5 ps at FF. The
+following table compares the worst chain slack of the two copies timed with
+the models and timed flat (r25).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 24 24 24
+
+   * - Corner
+     - Check
+     - Models (ps)
+     - Flat (ps)
+     - Flat less models (ps)
+   * - SS
+     - setup
+     - 172.6
+     - 168.1
+     - -4.5
+   * - SS
+     - hold
+     - 151.4
+     - 156.9
+     - +5.5
+   * - TT
+     - setup
+     - 411.4
+     - not timed
+     - –
+   * - TT
+     - hold
+     - 96.7
+     - not timed
+     - –
+   * - FF
+     - setup
+     - 542.3
+     - 540.1
+     - -2.2
+   * - FF
+     - hold
+     - 62.8
+     - 65.1
+     - +2.3
+
+The worst paths are the same in both views: setup from the downstream
+``chain_in_ready`` register to the upstream output stage's clock gate, and hold
+from the upstream ``chain_out_data[15]`` register to the downstream skid
+register. The models are within 5.5 ps of flat timing, pessimistic on hold and
+optimistic on setup, and every chain slack is above 60 ps, so a chip that
+times the column with the models keeps a margin well above that difference.
+Flat timing also reports the worst paths inside the upstream copy, +14.4 ps of
+setup at SS and +5.5 ps of hold at FF, the block's own sign-off figures.
 
 11. Limits of the views
 =======================
@@ -459,7 +509,6 @@ the following.
 12. Status
 ==========
 
-The layout of r21, finished again as r23, gives SIGNOFF PASS in the sign-off
-run that recorded runs/signoff.csv, and the clock, model and abutted checks
-pass on it. The flat two-copy check does not yet run, because the routed
-netlist still holds filler cells, and the release run has not run.
+Release 1.0 is the layout of r25, ``make signoff`` in a clean clone of commit
+3fcc702. Its sign-off run and the release run give SIGNOFF PASS, and the
+clock, model, abutted and flat checks pass on it (runs/r25_release.rst).
