@@ -307,9 +307,8 @@ column of copies.
 -----------------------
 
 Where requests meet on one resource, the outcome is given in the following
-table together with the bench run that exercises it (verification plan,
-section 3). A rule marked "not exercised" has no run that makes the requests
-meet.
+table together with the bench run, and where it has one the phase, that makes
+the requests meet (verification plan, section 3).
 
 .. list-table::
    :header-rows: 1
@@ -325,8 +324,9 @@ meet.
        writes) and ``capped`` (exact capped results)
    * - Two occasions loaded in one engine
      - They are searched in the order in which they were loaded (section 5.1).
-     - ``workload`` loads both slots of every engine. Results are checked by
-       tag, and their order is not checked.
+     - ``workload`` loads both slots of every engine. In every run the
+       results of one engine must leave in the order in which their first
+       beats were taken.
    * - Occasions and the last free slot
      - The next occasion with a good K takes the slot, and the one after it
        waits (section 5.2).
@@ -341,7 +341,11 @@ meet.
        table of a K must be written while no occasion of that K is loaded. A
        write after the copy has ended applies to later occasions only
        (section 5.1).
-     - Not exercised. Every run writes the table while no occasion is loaded.
+     - ``apb`` (phase table write over a copy). A mask word of K = 7 is
+       written in both directions with the first beat from 13 cycles before
+       to 27 cycles after the access phase. Each result is the one with the
+       old or the new word, and an occasion sent after the write uses the new
+       word.
    * - Table requests of the APB bridge and the engines in one cycle
      - Round robin among the bridge and the engines, one word per cycle. A
        request waits at most one cycle for each other requester.
@@ -351,15 +355,22 @@ meet.
      - Round robin as above. Two copies do not overlap in operation, because
        a copy of at most 22 words ends within the 58 beats of its occasion,
        and the copy of an errored occasion is cancelled when it ends.
-     - Not exercised
+     - ``errors`` (phases copies at one engine and copies on two engines).
+       After a whole K = 11 occasion, or one ended on beats 0 to 16, the next
+       occasion goes to the same engine at once, which it cannot do while a
+       copy runs there. A search end swept over short K = 11 occasions puts
+       the next copy on another engine. All results are exact. Two copies
+       running at once on different engines cannot be seen at the ports.
    * - Results of two engines in one cycle
      - Both are sent, taken round robin, and their order is free.
      - ``chain`` (two or more results wait behind a stalled output, and each
        arrives once)
    * - Error result of the loader and an engine result in one cycle
      - Both are sent, taken round robin, and their order is free.
-     - Not exercised. ``errors`` has both kinds of result but does not make
-       them meet.
+     - ``errors`` (phase meeting results). An error result after a bad K or
+       an early ``occ_tlast`` is swept from 5 cycles before to 3 cycles after
+       an engine result, once after a lone error result and once after a lone
+       engine result. Each result arrives once, and both orders are seen.
    * - Local and passing results waiting together
      - They take turns (section 5.3).
      - ``chain`` (no three results of one kind in a row once the stalled
@@ -367,19 +378,29 @@ meet.
    * - A result waiting for the chain and the engine's next search
      - The search waits until the result has entered the chain stage. Loading
        continues (section 5.1).
-     - ``chain`` (``ENGINE_STATUS`` shows the waiting results). The held
-       search is not checked on its own.
+     - ``chain`` (phase held search, and ``ENGINE_STATUS`` shows the waiting
+       results). While the chain stage is full, the engine waits and does not
+       search. After the release its capped search gives the exact result and
+       leaves as long after the held result as without a hold.
    * - Register write and a search starting in the same cycle
      - The search uses the old or the new value, and the order is free.
-     - Not exercised
+     - ``special`` and ``capped`` (phase register write over a search start).
+       ``RADIUS_INIT`` and ``CYCLE_CAP`` are written in both directions with
+       the last beat from 12 cycles before to 27 cycles after the access
+       phase. Each result is the one with the old or the new value.
    * - Register write during a search
      - The search keeps the values that it read at its start (section 5.1).
-     - Not exercised. ``reset_apb`` writes ``RADIUS_INIT`` during searches,
-       but with values that leave every result unchanged.
+     - ``special`` and ``capped`` (phase register write during a search).
+       ``RADIUS_INIT`` and ``CYCLE_CAP`` are written inside K = 9 searches
+       with values that would change their results. The results are those
+       with the values at the start, and the next search uses the new value.
    * - Counter event and an APB read of that counter
      - The event is counted in that read or in the next one, and never lost
        or counted twice (section 6.2).
-     - Not exercised. Counters are read only while the macro is idle.
+     - ``apb`` (phase counters under traffic). The five counters are read
+       back to back under stream, error and capped traffic. Each value lies
+       between the events sure before the access and those possible by its
+       end, and never steps back. The last read equals the number of events.
    * - Status change and an APB read of ``ENGINE_STATUS``
      - All bits come from one ``clk_core`` cycle (section 6.2).
      - ``workload`` (no engine reads as searching with no slot busy)
@@ -422,7 +443,11 @@ meet.
      - ``reset_apb`` (results and counters after the pulses)
    * - Core reset and APB reset together
      - Section 7.2
-     - Not exercised
+     - ``reset_apb`` (phase both resets). Overlapping pulses end in either
+       order or together, and a first beat, a chain word and an APB access
+       follow in the first cycle after both. The access is performed once
+       without error, the registers hold their reset values, and the beat and
+       the word are taken within 8 cycles.
 
 6. Registers
 ============

@@ -31,7 +31,8 @@ each case set are listed below.
      - 8 hex digits per line. Line 0 ``RADIUS_INIT``, line 1 ``CYCLE_CAP``,
        line 2 number of occasions N, line 3 number of beats B, line 4
        expected ``DROPPED_BEATS`` after the set, line 5 expected number of
-       error results
+       error results. A set with an APB write adds line 6, the APB address
+       written, and line 7, the value written
    * - ``NAME.beats.memh``
      - B lines of 70 hex digits, one beat each. Bit 276 is ``occ_tlast``,
        bits 275:256 ``occ_tuser`` and bits 255:0 ``occ_tdata``. Bits 279:277
@@ -43,10 +44,35 @@ each case set are listed below.
    * - ``NAME.cycles.memh``
      - N lines of 8 hex digits, the search cycle in which each occasion ended,
        ``CYCLE_CAP`` for a capped one and 0 for an error result
+   * - ``NAME.alt.memh``
+     - N lines of 16 hex digits, the expected result of each occasion after
+       the set's APB write, for a set that has one
 
 Tags are unique within a set, so results are matched to occasions by tag. A
 set in a folder of its own (``empty_leaf/``) comes with its own
 ``table.memh``, which the bench writes over APB before sending the set.
+
+Three sets come with an APB write that changes the result of every one of
+their occasions, so that the bench can tell which value a search used. They
+are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Set
+     - Write
+     - Occasions
+   * - ``table_write``
+     - Completion mask of level 3 of K = 7 without its highest row
+     - Four of K = 7
+   * - ``radius_write``
+     - ``RADIUS_INIT`` of half the lowest best metric of the set
+     - Four of K = 3 to 5 and two long searches of K = 9
+   * - ``cap_write``
+     - ``CYCLE_CAP`` one cycle below the end of the K = 3 searches, which
+       keeps their leaf and sets the cap flag
+     - Four of K = 3 and two long searches of K = 9
 
 3. Test plan
 ============
@@ -65,30 +91,45 @@ ends with ``BENCH PASS`` or ``BENCH FAIL``. All runs together take under
      - Every K from 3 to 11, uncapped, exact results
    * - ``capped``
      - Capped searches at ``CYCLE_CAP`` 1024 and at a small cap, and a cap
-       of 0, exact results
+       of 0, exact results. ``CYCLE_CAP`` is written over the start of short
+       searches, at each offset in both directions (phase register write
+       over a search start), and inside long searches (phase register write
+       during a search)
    * - ``workload``
      - Sustained load with every engine busy on capped occasions; prints
        ``FIGURE engine_interval_cycles N``, the longest number of
        ``clk_core`` cycles between two results of one engine; gives the
-       activity for power
+       activity for power. Every engine holds two occasions at a time, and
+       the results of each engine leave in load order, which every run checks
    * - ``capped_load``
      - The same capped occasions alone and then under full load, with row
        writes into the searching engines, give identical results
    * - ``special``
      - Ties, an initial radius that prunes everything, saturated rounding,
-       and a K = 11 table whose last level completes no row
+       and a K = 11 table whose last level completes no row. ``RADIUS_INIT``
+       is written over search starts and inside searches as ``CYCLE_CAP`` is
+       in ``capped``
    * - ``errors``
      - Bad K, early and missing ``occ_tlast``, a released slot reused at
        once, followed by good occasions; counters read over APB; the
-       loader's extra cycle after a one-beat occasion
+       loader's extra cycle after a one-beat occasion. An error result is
+       swept over an engine result (phase meeting results). Occasions follow
+       errored K = 11 occasions whose copies are cancelled, on the same engine
+       and on another one (phases copies at one engine and copies on two
+       engines)
    * - ``chain``
      - Backpressure on ``chain_out`` and passing traffic on ``chain_in``;
        order of passing results, turns between passing and local results, no
-       loss and no duplicate
+       loss and no duplicate. A result held behind a full chain stage holds
+       back its engine's next search, which afterwards gives the exact capped
+       result with unchanged timing (phase held search)
    * - ``apb``
      - Every register, reset values, ``CYCLE_CAP`` clamp, read-only writes,
        unmapped addresses, table write and read-back, and accesses back to
-       back against accesses after an idle cycle
+       back against accesses after an idle cycle. The counters are read back
+       to back under traffic (phase counters under traffic), and a table word
+       is written over the copies of the occasions that use it (phase table
+       write over a copy)
    * - ``reset_core``
      - ``rst_core_n`` pulses shorter than one ``pclk`` period during stream
        traffic, chain traffic, APB register writes and reads and table
@@ -96,7 +137,10 @@ ends with ``BENCH PASS`` or ``BENCH FAIL``. All runs together take under
        cycle after the reset ends
    * - ``reset_apb``
      - ``presetn`` pulses shorter than one ``pclk`` period during an access,
-       and an access in the first cycle after the reset ends
+       and an access in the first cycle after the reset ends. Overlapping
+       ``rst_core_n`` and ``presetn`` pulses end in either order or together,
+       and an access on every port follows in the first cycle after both
+       (phase both resets)
    * - ``reset_apb_first``
      - ``presetn`` pulses of 4 and 12 ns swept in 1 ns steps over a dropped
        access, each followed by a new register read or write whose access

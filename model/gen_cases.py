@@ -205,6 +205,7 @@ class CaseSet:
         self.beats = []
         self.tags = set()
         self.notes = []
+        self.write = None
 
     def new_tag(self, tag=None):
         while tag is None or tag in self.tags:
@@ -593,6 +594,87 @@ def set_empty_leaf():
     return case_set
 
 
+# Sets with an APB write that meets their searches. The bench accepts the result
+# with the value before the write or with the value written, so each occasion
+# must give a different result with the two.
+
+ADDR_RADIUS_INIT = 0x004
+ADDR_CYCLE_CAP = 0x008
+ADDR_TABLE = 0x400
+
+
+def apply_write(table, radius_init, cycle_cap, address, value):
+    """Table, RADIUS_INIT and CYCLE_CAP after an APB write of value at address."""
+    table = list(table)
+    if address >= ADDR_TABLE:
+        table[(address - ADDR_TABLE) // 4] = value
+    elif address == ADDR_RADIUS_INIT:
+        radius_init = value & model.METRIC_MAX
+    elif address == ADDR_CYCLE_CAP:
+        cycle_cap = min(value & 0x7FF, model.CYCLE_CAP_RESET)
+    else:
+        raise ValueError(f"no write to address {address:03x} in a case set")
+    return table, radius_init, cycle_cap
+
+
+def written_inputs(case_set):
+    return apply_write(case_set.table, case_set.radius_init, case_set.cycle_cap, *case_set.write)
+
+
+def write_changes(case_set, k, entries, values):
+    table, radius_init, cycle_cap = written_inputs(case_set)
+    before = case_set.search(k, entries, values)
+    after = model.search(entries, values, model.table_levels(table, k), radius_init, cycle_cap)
+    return (before.bits, before.metric, before.capped) != (after.bits, after.metric, after.capped)
+
+
+def add_written(case_set, k, noise=0.3):
+    """Uncapped occasion whose result the set's write changes."""
+    for _ in range(200):
+        entries, values = case_set.draw(k, noise=noise, accept=uncapped)
+        if write_changes(case_set, k, entries, values):
+            case_set.add(k, entries, values)
+            return
+    raise RuntimeError(f"{case_set.name}: no K = {k} occasion that the write changes")
+
+
+def set_table_write():
+    # Completion mask of level 3 of K = 7 with its highest row left out. Every leaf
+    # metric then lacks that row's square, and the searches stay as short as with
+    # the full mask. A changed generator row would send them to the cap instead.
+    case_set = CaseSet("table_write", 1115)
+    word = model.table_base(7) + model.MASK_OFFSET + 3
+    row = TABLE[word].bit_length() - 1
+    case_set.write = (ADDR_TABLE + 4 * word, TABLE[word] & ~(1 << row))
+    for _ in range(4):
+        add_written(case_set, 7)
+    return case_set
+
+
+def set_radius_write():
+    # Short searches for a write at the search start, K = 9 for a write during one
+    case_set = CaseSet("radius_write", 1116)
+    drawn = [(k,) + case_set.draw(k, noise=0.3, accept=uncapped) for k in (3, 4, 5, 3, 9, 9)]
+    lowest = min(case_set.search(k, entries, values).metric for k, entries, values in drawn)
+    case_set.write = (ADDR_RADIUS_INIT, lowest // 2)
+    for k, entries, values in drawn:
+        case_set.add(k, entries, values)
+    return case_set
+
+
+def set_cap_write():
+    # K = 3 searches find their leaf two cycles before they end, so a cap one
+    # cycle below the end keeps the leaf and sets the cap flag. No other cap
+    # gives that result, so a wrong value at the search start shows.
+    case_set = CaseSet("cap_write", 1117)
+    drawn = [(k,) + case_set.draw(k, noise=0.3, accept=uncapped) for k in (3, 3, 3, 3, 9, 9)]
+    shortest = min(case_set.search(k, entries, values).cycles for k, entries, values in drawn)
+    case_set.write = (ADDR_CYCLE_CAP, shortest - 1)
+    for k, entries, values in drawn:
+        case_set.add(k, entries, values)
+    return case_set
+
+
 # ------------------------------------------------------------------------------
 # Files
 # ------------------------------------------------------------------------------
@@ -639,6 +721,9 @@ def write_set(case_set):
         (result.dropped, "DROPPED_BEATS after the set"),
         (result.errors, "error results"),
     ]
+    if case_set.write:
+        config += [(case_set.write[0], "APB address written during the set"),
+                   (case_set.write[1], "value written")]
     expect = []
     for occasion, outcome, word in zip(result.occasions, result.outcomes, result.words):
         expect.append(f"{word:016x} // tag {occasion.tag:04x} K {occasion.k:2d} {describe(occasion, outcome)}")
@@ -648,6 +733,13 @@ def write_set(case_set):
         write_memh(prefix + ".expect.memh", expect, case_set.notes),
         write_memh(prefix + ".cycles.memh", [f"{cycles:08x}" for cycles in result.cycles]),
     ]
+    if case_set.write:
+        table, radius_init, cycle_cap = written_inputs(case_set)
+        after = model.run_stream(case_set.beats, table, radius_init, cycle_cap)
+        lines = [f"{word:016x} // tag {occasion.tag:04x} K {occasion.k:2d} {describe(occasion, outcome)}"
+                 for occasion, outcome, word in zip(after.occasions, after.outcomes, after.words)]
+        written.append(write_memh(prefix + ".alt.memh", lines,
+                                  [f"Results after the write of {case_set.write[1]:08x} at {case_set.write[0]:03x}"]))
     return result, written
 
 
@@ -672,7 +764,14 @@ def check_set(case_set, result):
         "ties": count == 0,
         "errors": result.errors == 10 and result.dropped == 5,
         "empty_leaf": count == 3 and len(searched) == 9,
+        "table_write": count == 0 and len(searched) == 4,
+        "radius_write": count == 0 and len(searched) == 6,
+        "cap_write": count == 0 and len(searched) == 6,
     }
+    if case_set.write:
+        after = model.run_stream(case_set.beats, *written_inputs(case_set))
+        if any(before == written for before, written in zip(result.words, after.words)):
+            problems.append("the write leaves a result unchanged")
     if not wanted.get(case_set.name, True):
         problems.append("set requirement not met")
     if problems:
@@ -680,7 +779,8 @@ def check_set(case_set, result):
 
 
 SETS = [set_k_all, set_capped, set_cap_small, set_cap_edge, set_cap_end, set_cap_zero, set_ties,
-        set_prune_all, set_prune_small, set_saturate, set_errors, set_workload, set_sparse, set_empty_leaf]
+        set_prune_all, set_prune_small, set_saturate, set_errors, set_workload, set_sparse, set_empty_leaf,
+        set_table_write, set_radius_write, set_cap_write]
 
 
 def main():

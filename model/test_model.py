@@ -356,6 +356,11 @@ def test_case_files():
         check(result.cycles == model.read_memh(prefix + ".cycles.memh"), f"{name}: search cycles differ")
         check(config[2:6] == [len(result.words), len(beats), result.dropped, result.errors],
               f"{name}: configuration counts differ")
+        if len(config) > 6:
+            written = model.run_stream(beats, *gen_cases.apply_write(table, config[0], config[1], config[6], config[7]))
+            check(written.words == model.read_memh(prefix + ".alt.memh"), f"{name}: results after the write differ")
+            check(all(before != after for before, after in zip(result.words, written.words)),
+                  f"{name}: the write leaves a result unchanged")
         for number, (occasion, outcome) in enumerate(zip(result.occasions, result.outcomes)):
             if outcome is not None:
                 entries, values = occasion.rows()

@@ -235,6 +235,7 @@ module uci_sd_tb;
   int           lib_length  [STORE_OCC];
   int           lib_dropped [STORE_OCC];
   logic [63:0]  lib_expect  [STORE_OCC];
+  logic [63:0]  lib_alt     [STORE_OCC];
   logic [31:0]  lib_cycles  [STORE_OCC];
   int           lib_count = 0;
 
@@ -242,12 +243,15 @@ module uci_sd_tb;
   logic [31:0]  file_cfg    [8];
   logic [279:0] file_beat   [FILE_BEATS];
   logic [63:0]  file_expect [FILE_OCC];
+  logic [63:0]  file_alt    [FILE_OCC];
   logic [31:0]  file_cycles [FILE_OCC];
 
   int           set_first   [string];
   int           set_size    [string];
   logic [31:0]  set_radius  [string];
   logic [31:0]  set_cap     [string];
+  logic [31:0]  set_write_address [string];
+  logic [31:0]  set_write_value   [string];
 
   function automatic bit file_present(input string path);
     int handle;
@@ -300,6 +304,17 @@ module uci_sd_tb;
     $readmemh({base, ".expect.memh"}, file_expect, 0, occasions - 1);
     $readmemh({base, ".cycles.memh"}, file_cycles, 0, occasions - 1);
 
+    // A set with an APB write gives the results after the write as well
+    if (file_cfg[6] !== 32'hFFFF_FFFF) begin
+      if (!file_present({base, ".alt.memh"})) begin
+        fail({"case set ", name, " has a write but no alt.memh"});
+        finish_run();
+      end
+      $readmemh({base, ".alt.memh"}, file_alt, 0, occasions - 1);
+      set_write_address[name] = file_cfg[6];
+      set_write_value[name]   = file_cfg[7];
+    end
+
     set_first[name]  = lib_count;
     set_size[name]   = occasions;
     set_radius[name] = file_cfg[0];
@@ -349,6 +364,7 @@ module uci_sd_tb;
       lib_length[lib_count]  = b - first;
       lib_dropped[lib_count] = junk;
       lib_expect[lib_count]  = file_expect[n] & ~ENGINE_FIELD;
+      lib_alt[lib_count]     = set_write_address.exists(name) ? file_alt[n] & ~ENGINE_FIELD : 64'hx;
       lib_cycles[lib_count]  = file_cycles[n];
       lib_count++;
       dropped_total += junk;
@@ -389,6 +405,8 @@ module uci_sd_tb;
   longint      exp_last    [int];
   int          exp_cycles  [int];
   int          exp_engine  [int];
+  logic [63:0] exp_other   [int];
+  bit          exp_took_other [int];
   int          next_tag      = 1;
   int          outstanding   = 0;
 
@@ -403,7 +421,9 @@ module uci_sd_tb;
   longint      engine_last_result [ENGINE_COUNT];
   int          engine_last_tag    [ENGINE_COUNT];
   int          engine_results     [ENGINE_COUNT];
+  int          engine_shared      [ENGINE_COUNT];
   longint      engine_interval_max = 0;
+  longint      junk_accepted [$];
 
   function automatic logic [63:0] error_result(input int tag, input int k);
     return {tag[15:0], 1'b0, 2'b00, k[3:0], 1'b1, 1'b0, NO_LEAF, 11'd0};
@@ -418,6 +438,7 @@ module uci_sd_tb;
       engine_last_result[e] = -1;
       engine_last_tag[e]    = -1;
       engine_results[e]     = 0;
+      engine_shared[e]      = 0;
     end
   endfunction
 
@@ -477,6 +498,7 @@ module uci_sd_tb;
     end
     if ((info & BEAT_JUNK) != 0) begin
       count_dropped++;
+      junk_accepted.push_back(core_cycle + 1);
     end
     if ((info & BEAT_UNIT_END) != 0) begin
       source_midway = 1'b0;
@@ -602,6 +624,8 @@ module uci_sd_tb;
     exp_last[tag]   = -1;
     exp_cycles[tag] = (kind == SEND_AS_IS) ? int'(lib_cycles[occasion]) : -1;
     exp_engine[tag] = -1;
+    exp_other.delete(tag);
+    exp_took_other[tag] = 1'b0;
     outstanding++;
 
     for (int b = 0; b < length; b++) begin
@@ -744,9 +768,16 @@ module uci_sd_tb;
         return;
       end
     endcase
-    if ((word & ~ENGINE_FIELD) !== (exp_word[tag] & ~ENGINE_FIELD)) begin
-      fail($sformatf("wrong result\n    got      %s\n    expected %s", result_text(word),
-                     result_text(exp_word[tag])));
+    if (exp_other.exists(tag) && (word & ~ENGINE_FIELD) === (exp_other[tag] & ~ENGINE_FIELD)) begin
+      exp_took_other[tag] = 1'b1;
+    end else if ((word & ~ENGINE_FIELD) !== (exp_word[tag] & ~ENGINE_FIELD)) begin
+      if (exp_other.exists(tag)) begin
+        fail($sformatf("wrong result\n    got      %s\n    expected %s\n    or       %s",
+                       result_text(word), result_text(exp_word[tag]), result_text(exp_other[tag])));
+      end else begin
+        fail($sformatf("wrong result\n    got      %s\n    expected %s", result_text(word),
+                       result_text(exp_word[tag])));
+      end
     end
     if (word[40] && engine != 0) begin
       fail({"error result with a nonzero engine field: ", result_text(word)});
@@ -760,6 +791,15 @@ module uci_sd_tb;
       count_capped++;
     end
     if (!word[40]) begin
+      // An engine searches its two slots in load order and has one result register
+      if (engine_last_tag[engine] >= 0 && exp_accept[tag] < exp_accept[engine_last_tag[engine]]) begin
+        fail($sformatf("engine %0d sent tag %04h (first beat in cycle %0d) after tag %04h (first beat in cycle %0d)",
+                       engine, tag, exp_accept[tag], engine_last_tag[engine],
+                       exp_accept[engine_last_tag[engine]]));
+      end
+      if (engine_last_result[engine] >= 0 && exp_accept[tag] < engine_last_result[engine]) begin
+        engine_shared[engine]++;
+      end
       if (engine_last_result[engine] >= 0 && exp_accept[tag] < engine_last_result[engine] &&
           cycle - engine_last_result[engine] > engine_interval_max) begin
         engine_interval_max = cycle - engine_last_result[engine];
@@ -844,9 +884,11 @@ module uci_sd_tb;
   // APB master
   // ===========================================================================
 
-  real apb_access_start = 0.0;
-  int  apb_accesses     = 0;
-  int  apb_last_waits   = 0;
+  real    apb_access_start = 0.0;
+  int     apb_accesses     = 0;
+  int     apb_last_waits   = 0;
+  longint apb_phase_cycle  = 0;
+  longint apb_ready_cycle  = 0;
 
   task automatic apb_idle();
     apb_psel    = 1'b0;
@@ -882,6 +924,7 @@ module uci_sd_tb;
     end
     apb_penable = 1'b1;
     apb_access_start = $realtime;
+    apb_phase_cycle = core_cycle;
     apb_accesses++;
     waits = 0;
     while (1) begin
@@ -891,6 +934,7 @@ module uci_sd_tb;
         return;
       end
       if (apb_pready) begin
+        apb_ready_cycle = core_cycle;
         read_data = apb_prdata;
         response = apb_pslverr ? RESP_SLVERR : RESP_OKAY;
         apb_last_waits = waits;
@@ -1376,6 +1420,857 @@ module uci_sd_tb;
   endtask
 
   // ===========================================================================
+  // Concurrent requests
+  // ===========================================================================
+
+  // Steps of the write sweeps. The offset moves one clk_core cycle every two
+  // steps, so that each offset sees a write in both directions.
+  localparam int TABLE_SWEEP_STEPS    = 80;
+  localparam int REGISTER_SWEEP_STEPS = 80;
+
+  // Slack between a counter event and the port that shows it, in clk_core cycles
+  localparam longint COUNTER_SLACK = 3;
+
+  // Result expected with the value that a register or table word holds, or with
+  // the value being written. exp_took_other tells which one came back.
+  function automatic void expect_either(input int tag, input int occasion, input bit holds_written);
+    logic [63:0] set_value;
+    logic [63:0] written;
+    set_value = lib_expect[occasion];
+    written   = lib_alt[occasion];
+    set_value[63:48] = 16'(tag);
+    written[63:48]   = 16'(tag);
+    exp_word[tag]   = holds_written ? written : set_value;
+    exp_other[tag]  = holds_written ? set_value : written;
+    exp_cycles[tag] = -1;
+  endfunction
+
+  function automatic void expect_written(input int tag, input int occasion);
+    exp_word[tag] = lib_alt[occasion];
+    exp_word[tag][63:48] = 16'(tag);
+    exp_cycles[tag] = -1;
+  endfunction
+
+  task automatic wait_last_beat(input int tag, input int limit);
+    int cycles;
+    cycles = 0;
+    while (exp_last[tag] < 0 && cycles < limit) begin
+      @(negedge clk_core);
+      cycles++;
+    end
+    if (exp_last[tag] < 0) begin
+      fail($sformatf("last beat of the occasion with tag %04h not taken in %0d cycles", tag, limit));
+      finish_run();
+    end
+  endtask
+
+  task automatic wait_result_of(input int tag, input int limit);
+    int cycles;
+    cycles = 0;
+    while (exp_state[tag] != TAG_RECEIVED && cycles < limit) begin
+      @(negedge clk_core);
+      cycles++;
+    end
+    if (exp_state[tag] != TAG_RECEIVED) begin
+      fail($sformatf("no result for the occasion with tag %04h in %0d cycles", tag, limit));
+      finish_run();
+    end
+  endtask
+
+  // Prints which value each step of a write sweep saw, by offset of the
+  // occasion from the write's access phase, and fails unless both were seen
+  task automatic judge_write_sweep(input string phase, input int tags [$], input longint offsets [$]);
+    longint lowest;
+    longint highest;
+    int     seen [longint];
+    int     before_count;
+    int     written_count;
+    longint last_before;
+    longint first_written;
+    string  pattern;
+    lowest = offsets[0];
+    highest = offsets[0];
+    before_count = 0;
+    written_count = 0;
+    last_before = -1000;
+    first_written = 1000;
+    foreach (tags[i]) begin
+      if (exp_state[tags[i]] != TAG_RECEIVED) begin
+        continue;
+      end
+      lowest  = offsets[i] < lowest ? offsets[i] : lowest;
+      highest = offsets[i] > highest ? offsets[i] : highest;
+      if (!seen.exists(offsets[i])) begin
+        seen[offsets[i]] = 0;
+      end
+      if (exp_took_other[tags[i]]) begin
+        seen[offsets[i]] |= 2;
+        written_count++;
+        first_written = offsets[i] < first_written ? offsets[i] : first_written;
+      end else begin
+        seen[offsets[i]] |= 1;
+        before_count++;
+        last_before = offsets[i] > last_before ? offsets[i] : last_before;
+      end
+    end
+    pattern = "";
+    for (longint d = lowest; d <= highest; d++) begin
+      if (!seen.exists(d)) begin
+        pattern = {pattern, "."};
+      end else begin
+        case (seen[d])
+          1: pattern = {pattern, "o"};
+          2: pattern = {pattern, "n"};
+          default: pattern = {pattern, "x"};
+        endcase
+      end
+    end
+    note($sformatf("%s: offsets %0d to %0d cycles, o value before the write, n value written:", phase,
+                   lowest, highest));
+    note($sformatf("  %s", pattern));
+    note($sformatf("  %0d step(s) with the value before, %0d with the value written; last before at %0d, first written at %0d",
+                   before_count, written_count, last_before, first_written));
+    if (before_count == 0 || written_count == 0) begin
+      fail($sformatf("%s: the sweep never saw %s, so it did not cross the write", phase,
+                     before_count == 0 ? string'("the value before the write") : string'("the value written")));
+    end
+  endtask
+
+  // APB write of a table word swept in clk_core steps over the copy of the word
+  // into an engine, with the first beat from about 13 cycles before the
+  // write's access phase to 27 after it. Each step writes the other of the two values,
+  // and an occasion that starts after the write must use the value written.
+  task automatic sweep_table_write();
+    string       name;
+    logic [11:0] address;
+    logic [31:0] values [2];
+    int          first;
+    int          count;
+    int          holds;
+    int          tags [$];
+    longint      offsets [$];
+    longint      phases [$];
+    name = "table_write";
+    load_set(name);
+    if (!set_write_address.exists(name) || set_write_address[name] < 32'h400) begin
+      fail("case set table_write has no table write");
+      finish_run();
+    end
+    load_table_for(name);
+    configure_for(name);
+    address = 12'(set_write_address[name]);
+    values = '{table_word[int'(address[9:2])], set_write_value[name]};
+    first = set_first[name];
+    count = set_size[name];
+    check_register(address, values[0], "table word before the write sweep");
+    source_gap_max = 0;
+    holds = 0;
+
+    for (int step = 0; step < TABLE_SWEEP_STEPS; step++) begin
+      int occasion;
+      int later;
+      int tag;
+      occasion = first + step % count;
+      @(negedge pclk);
+      fork
+        apb_write(address, values[1 - holds]);
+        begin
+          tag = send(occasion, SEND_AS_IS, 0, 5 + step / 2);
+          expect_either(tag, occasion, holds == 1);
+        end
+      join
+      phases.push_back(apb_phase_cycle);
+      tags.push_back(tag);
+
+      later = send(first + (step + 1) % count, SEND_AS_IS, 0, 0);
+      if (holds == 0) begin
+        expect_written(later, first + (step + 1) % count);
+      end
+      holds = 1 - holds;
+      wait_last_beat(later, 2000);
+    end
+    wait_results(20000, 20);
+
+    foreach (tags[i]) begin
+      offsets.push_back(exp_accept[tags[i]] - phases[i]);
+    end
+    judge_write_sweep("table write over a copy (offset of the first beat)", tags, offsets);
+    if (holds == 1) begin
+      apb_write(address, values[0]);
+    end
+    check_register(address, values[0], "table word after the write sweep");
+  endtask
+
+  // APB write of RADIUS_INIT or CYCLE_CAP swept in clk_core steps over the start
+  // of short searches on an idle engine. The write's access phase starts seven
+  // pclk cycles into the step, and the occasion's last beat is moved from about
+  // 12 cycles before it to 27 after it.
+  task automatic sweep_register_write(input string name, input logic [11:0] address);
+    logic [31:0] values [2];
+    int          short_ones [$];
+    int          holds;
+    int          tags [$];
+    longint      offsets [$];
+    longint      phases [$];
+    if (!set_write_address.exists(name) || set_write_address[name] != 32'(address)) begin
+      fail($sformatf("case set %s has no write at %03h", name, address));
+      finish_run();
+    end
+    values = '{address == ADDR_RADIUS_INIT ? set_radius[name] : set_cap[name], set_write_value[name]};
+    for (int i = 0; i < set_size[name]; i++) begin
+      if (lib_cycles[set_first[name] + i] < 150) begin
+        short_ones.push_back(set_first[name] + i);
+      end
+    end
+    if (short_ones.size() == 0) begin
+      fail($sformatf("case set %s has no short search", name));
+      finish_run();
+    end
+    configure_for(name);
+    source_gap_max = 0;
+    holds = 0;
+
+    for (int step = 0; step < REGISTER_SWEEP_STEPS; step++) begin
+      int occasion;
+      int tag;
+      occasion = short_ones[step % short_ones.size()];
+      @(negedge pclk);
+      fork
+        begin
+          pclk_cycles(7);
+          apb_write(address, values[1 - holds]);
+        end
+        begin
+          tag = send(occasion, SEND_AS_IS, 0, 18 + step / 2);
+          expect_either(tag, occasion, holds == 1);
+        end
+      join
+      phases.push_back(apb_phase_cycle);
+      tags.push_back(tag);
+      holds = 1 - holds;
+      wait_last_beat(tag, 2000);
+    end
+    wait_results(20000, 20);
+
+    foreach (tags[i]) begin
+      offsets.push_back(exp_last[tags[i]] - phases[i]);
+    end
+    judge_write_sweep($sformatf("%s write over a search start (offset of the last beat)",
+                                address == ADDR_RADIUS_INIT ? string'("RADIUS_INIT") : string'("CYCLE_CAP")),
+                      tags, offsets);
+    configure_for(name);
+  endtask
+
+  // Writes that would change the result land inside long searches, which keep
+  // the value read at their start. A search that starts after the write uses it.
+  task automatic register_write_during_search(input string name, input logic [11:0] address);
+    string  label;
+    int     long_ones [$];
+    int     short_one;
+    int     delays [3];
+    label = address == ADDR_RADIUS_INIT ? string'("RADIUS_INIT") : string'("CYCLE_CAP");
+    short_one = -1;
+    for (int i = 0; i < set_size[name]; i++) begin
+      if (lib_cycles[set_first[name] + i] >= 150) begin
+        long_ones.push_back(set_first[name] + i);
+      end else if (short_one < 0) begin
+        short_one = set_first[name] + i;
+      end
+    end
+    if (long_ones.size() == 0 || short_one < 0) begin
+      fail($sformatf("case set %s lacks a long or a short search", name));
+      finish_run();
+    end
+    delays = '{40, 150, 250};
+    source_gap_max = 0;
+
+    foreach (delays[i]) begin
+      int occasion;
+      int tag;
+      int later;
+      occasion = long_ones[i % long_ones.size()];
+      if (lib_cycles[occasion] < 32'(delays[i] + 120)) begin
+        occasion = long_ones[long_ones.size() - 1];
+      end
+      configure_for(name);
+      tag = send_tracked(occasion, SEND_AS_IS, 0, 0);
+      wait_last_beat(tag, 2000);
+      core_cycles(delays[i]);
+      apb_write(address, set_write_value[name]);
+      later = send(short_one, SEND_AS_IS, 0, 0);
+      expect_written(later, short_one);
+      wait_results(20000, 10);
+      note($sformatf("%s write during a search: access phase %0d cycles after the last beat, apb_pready %0d cycles before the result",
+                     label, apb_phase_cycle - exp_last[tag], exp_result[tag] - apb_ready_cycle));
+      if (apb_phase_cycle - exp_last[tag] < 30 || exp_result[tag] - apb_ready_cycle < 10) begin
+        fail($sformatf("%s write did not fall inside the search of tag %04h", label, tag));
+      end
+    end
+    configure_for(name);
+  endtask
+
+  // Number of counter events seen at the ports by a cycle. An event is sure
+  // once its port shows it, and possible from the earliest cycle in which it
+  // can occur. An errored occasion may be counted from its first beat.
+  function automatic int counter_events(input int counter, input bit possible, input longint cycle,
+                                        input int tags [$], input longint junk_from);
+    int count;
+    count = 0;
+    if (counter == 4) begin
+      foreach (junk_accepted[i]) begin
+        if (junk_accepted[i] >= junk_from && junk_accepted[i] <= cycle) begin
+          count++;
+        end
+      end
+      return count;
+    end
+    foreach (tags[i]) begin
+      int     tag;
+      longint at;
+      tag = tags[i];
+      case (counter)
+        0: at = exp_accept[tag];
+        1: at = exp_result[tag];
+        2: at = exp_word[tag][39] ? exp_result[tag] : -1;
+        default: at = !exp_word[tag][40] ? -1 : possible ? exp_accept[tag] : exp_result[tag];
+      endcase
+      if (at >= 0 && at <= cycle) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Counters read back to back under stream, error and capped traffic. Each
+  // value must lie between the events sure before the access and those
+  // possible by its end, and never step back.
+  task automatic read_counters_under_traffic();
+    logic [11:0] address [5];
+    string       names [5];
+    int          base [5];
+    int          tags [$];
+    int          read_counter [$];
+    logic [31:0] read_value [$];
+    longint      read_start [$];
+    longint      read_end [$];
+    int          previous [5];
+    longint      junk_from;
+    int          reads;
+    address = '{ADDR_OCC_ACCEPTED, ADDR_RESULTS_SENT, ADDR_CAPPED_RESULTS, ADDR_ERRORED,
+                ADDR_DROPPED_BEATS};
+    names = '{"OCC_ACCEPTED", "RESULTS_SENT", "CAPPED_RESULTS", "ERRORED_OCCASIONS", "DROPPED_BEATS"};
+    load_set("errors");
+    load_set("workload");
+    require_same_config("errors", "workload");
+    load_table_for("errors");
+    load_table_for("workload");
+    configure_for("errors");
+    check_counters("before the counter traffic");
+    base = '{count_accepted, count_sent, count_capped, count_errored, count_dropped};
+    junk_from = core_cycle;
+    source_gap_max = 2;
+    out_ready_mode = 0;
+    stall_check = 1'b0;
+    tags.push_back(send_tracked(set_first["workload"]));
+    for (int i = 0; i < set_size["errors"]; i++) begin
+      tags.push_back(send_tracked(set_first["errors"] + i));
+      if (i == set_size["errors"] / 2) begin
+        tags.push_back(send_tracked(set_first["workload"] + 1));
+      end
+    end
+    tags.push_back(send_tracked(set_first["workload"] + 2));
+
+    fork
+      wait_results(60000, 20);
+      begin
+        int counter;
+        logic [31:0] value;
+        counter = 0;
+        while (outstanding > 0 || source_beat.size() > 0) begin
+          apb_read(address[counter], value);
+          read_counter.push_back(counter);
+          read_value.push_back(value);
+          read_start.push_back(apb_phase_cycle);
+          read_end.push_back(apb_ready_cycle);
+          counter = (counter + 1) % 5;
+        end
+      end
+    join
+
+    reads = 0;
+    previous = '{-1, -1, -1, -1, -1};
+    foreach (read_value[r]) begin
+      int     c;
+      longint sure;
+      longint possible;
+      c = read_counter[r];
+      sure = base[c] + counter_events(c, 1'b0, read_start[r] - COUNTER_SLACK, tags, junk_from);
+      possible = base[c] + counter_events(c, 1'b1, read_end[r] + COUNTER_SLACK, tags, junk_from);
+      if (read_value[r] < sure || read_value[r] > possible) begin
+        fail($sformatf("%s read %0d in cycles %0d to %0d, events at the ports %0d sure and %0d possible",
+                       names[c], read_value[r], read_start[r], read_end[r], sure, possible));
+      end
+      if (previous[c] >= 0) begin
+        longint since;
+        since = possible - (base[c] + counter_events(c, 1'b0, read_start[previous[c]] - COUNTER_SLACK,
+                                                     tags, junk_from));
+        if (read_value[r] < read_value[previous[c]]) begin
+          fail($sformatf("%s stepped back from %0d to %0d", names[c], read_value[previous[c]],
+                         read_value[r]));
+        end else if (read_value[r] - read_value[previous[c]] > since) begin
+          fail($sformatf("%s stepped from %0d to %0d, by more than the %0d event(s) possible since the last read",
+                         names[c], read_value[previous[c]], read_value[r], since));
+        end
+      end
+      previous[c] = r;
+      reads++;
+    end
+    stall_check = 1'b1;
+    note($sformatf("counters under traffic: %0d reads, final counts %0d accepted, %0d sent, %0d capped, %0d errored, %0d dropped",
+                   reads, count_accepted, count_sent, count_capped, count_errored, count_dropped));
+    if (reads < 25) begin
+      fail($sformatf("only %0d counter reads under traffic", reads));
+    end
+    check_counters("after the counter traffic");
+  endtask
+
+  // Error result of the loader and engine result ready in one cycle. The result
+  // of each alone is a fixed number of cycles after its last beat, so the
+  // errored occasion's gap is chosen for offsets of about -4 to 4 cycles
+  // between those times. The paths to the chain stage need not be equally long, so the
+  // cycle in which both are ready shows as the offset where their order turns.
+  // The round robin favours the source after the last one taken, so each
+  // offset is run after a lone error result and after a lone engine result.
+  task automatic meet_error_and_engine_results();
+    int     good;
+    int     tag;
+    longint engine_latency;
+    longint error_latency [2];
+    int     kinds [2];
+    int     arguments [2];
+    int     lengths [2];
+    string  labels [2];
+    string  primes [2];
+    good = find_occasion("k_all", 3);
+    kinds = '{SEND_BAD_K, SEND_EARLY_LAST};
+    arguments = '{0, 3};
+    lengths = '{58, 4};
+    labels = '{"bad K", "occ_tlast on beat 3"};
+    primes = '{"after an error result", "after an engine result"};
+    source_gap_max = 0;
+    out_ready_mode = 0;
+
+    // Each result alone
+    tag = send_tracked(good, SEND_AS_IS, 0, 0);
+    wait_results(20000, 20);
+    engine_latency = exp_result[tag] - exp_last[tag] - exp_cycles[tag];
+    foreach (kinds[k]) begin
+      tag = send_tracked(good, kinds[k], arguments[k], 0);
+      wait_results(20000, 20);
+      error_latency[k] = exp_result[tag] - exp_last[tag];
+    end
+
+    foreach (kinds[k]) begin
+      foreach (primes[p]) begin
+        bit    error_first;
+        bit    engine_first;
+        string orders;
+        error_first = 1'b0;
+        engine_first = 1'b0;
+        orders = "";
+        for (int target = -4; target <= 4; target++) begin
+          int     engine_tag;
+          int     error_tag;
+          int     gap;
+          longint offset;
+          if (p == 0) begin
+            void'(send_tracked(good, SEND_EARLY_LAST, 0, 0));
+          end else begin
+            void'(send_tracked(good, SEND_AS_IS, 0, 0));
+          end
+          wait_results(20000, 10);
+          gap = target - lengths[k] - 1 - int'(error_latency[k]) + int'(engine_latency) +
+                int'(lib_cycles[good]);
+          if (gap < 0) begin
+            fail($sformatf("error result of %s cannot be placed %0d cycles from an engine result", labels[k],
+                           target));
+            continue;
+          end
+          engine_tag = send_tracked(good, SEND_AS_IS, 0, 0);
+          error_tag  = send_tracked(good, kinds[k], arguments[k], gap);
+          wait_results(20000, 10);
+          offset = (exp_last[error_tag] + error_latency[k]) -
+                   (exp_last[engine_tag] + engine_latency + exp_cycles[engine_tag]);
+          if (exp_result[error_tag] < exp_result[engine_tag]) begin
+            error_first = 1'b1;
+          end else begin
+            engine_first = 1'b1;
+          end
+          orders = {orders, $sformatf(" %0d:%s+%0d+%0d", offset,
+                                      exp_result[error_tag] < exp_result[engine_tag] ? "EL" : "LE",
+                                      exp_result[error_tag] - exp_last[error_tag] - error_latency[k],
+                                      exp_result[engine_tag] - exp_last[engine_tag] - engine_latency -
+                                      exp_cycles[engine_tag])};
+        end
+        note($sformatf("error result (%s) against engine result %s, offset:order+error late+engine late (E error, L engine):",
+                       labels[k], primes[p]));
+        note($sformatf("  %s", orders));
+        if (!error_first || !engine_first) begin
+          fail($sformatf("error result (%s) %s always left %s the engine result, so the sweep never made them meet",
+                         labels[k], primes[p], error_first ? string'("before") : string'("after")));
+        end
+      end
+    end
+    check_counters("after the meeting results");
+  endtask
+
+  // The next occasion after an occasion with a table copy goes to the engine of
+  // that copy only if the copy has ended or been cancelled. Engines 1 and 2 each
+  // search a capped occasion, so that engine 0 is the first choice with one slot
+  // free, and a copy still running on it would send the next occasion elsewhere.
+  task automatic copies_at_one_engine();
+    int short_one;
+    int eleven;
+    int first_tag;
+    int busy [2];
+    int full_tag;
+    int next_tag_of_full;
+    int lengths [6];
+    longint first_span;
+    short_one = find_occasion("k_all", 3);
+    eleven = find_occasion("k_all", 11);
+    source_gap_max = 0;
+    out_ready_mode = 0;
+    first_tag = send_tracked(short_one, SEND_AS_IS, 0, 0);
+    busy[0] = send_tracked(set_first["workload"], SEND_AS_IS, 0, 0);
+    busy[1] = send_tracked(set_first["workload"] + 1, SEND_AS_IS, 0, 0);
+    wait_result_of(first_tag, 2000);
+
+    // A whole K = 11 occasion, its 22-word copy within its 58 beats
+    full_tag = send_tracked(eleven, SEND_AS_IS, 0, 0);
+    next_tag_of_full = send_tracked(short_one, SEND_AS_IS, 0, 0);
+    wait_result_of(next_tag_of_full, 3000);
+    if (engine_of(full_tag) != 0 || engine_of(next_tag_of_full) != 0) begin
+      fail($sformatf("occasion after a whole K = 11 occasion on engine %0d went to engine %0d, not 0 (copy still running)",
+                     engine_of(full_tag), engine_of(next_tag_of_full)));
+    end
+    if (exp_last[next_tag_of_full] - exp_last[full_tag] > 58) begin
+      fail($sformatf("occasion after a whole K = 11 occasion ended %0d cycles after it, not 58",
+                     exp_last[next_tag_of_full] - exp_last[full_tag]));
+    end
+
+    // K = 11 occasions ended early while their copy runs. The time from the
+    // errored occasion's end to the next one's last beat must not depend on how
+    // much of the copy was left. A one-beat occasion adds one cycle.
+    lengths = '{2, 1, 3, 5, 9, 17};
+    foreach (lengths[i]) begin
+      int errored;
+      int next_one;
+      longint span;
+      errored = send_tracked(eleven, SEND_EARLY_LAST, lengths[i] - 1, 0);
+      next_one = send_tracked(short_one, SEND_AS_IS, 0, 0);
+      wait_result_of(next_one, 3000);
+      if (engine_of(next_one) != 0) begin
+        fail($sformatf("occasion after a K = 11 occasion ended on beat %0d went to engine %0d, not 0 (copy not cancelled)",
+                       lengths[i] - 1, engine_of(next_one)));
+      end
+      span = exp_last[next_one] - exp_last[errored] - (lengths[i] == 1 ? 1 : 0);
+      if (i == 0) begin
+        first_span = span;
+      end else if (span != first_span) begin
+        fail($sformatf("occasion after a K = 11 occasion ended on beat %0d took %0d cycles to its last beat, after one ended on beat 1 %0d",
+                       lengths[i] - 1, exp_last[next_one] - exp_last[errored], first_span));
+      end
+    end
+    note($sformatf("copies at one engine: the next occasion's last beat %0d cycles after an errored K = 11 occasion's end",
+                   first_span));
+    wait_results(20000, 20);
+    if (engine_of(busy[0]) != 1 || engine_of(busy[1]) != 2) begin
+      fail($sformatf("capped occasions went to engines %0d and %0d, not 1 and 2", engine_of(busy[0]),
+                     engine_of(busy[1])));
+    end
+  endtask
+
+  // Copies on two engines close together. Engine 0 holds a K = 9 search and a
+  // waiting occasion, engines 1 and 2 a K = 9 search each. A K = 11 occasion
+  // ended on its third beat goes to engine 1, and the search on engine 0 ends
+  // near the next first beat, which the gap moves. The next occasion goes to
+  // engine 0 once that slot is free, else to engine 1, and never to engine 2,
+  // which only a copy still running on engine 1 would allow.
+  task automatic copies_at_two_engines();
+    int short_one;
+    int eleven;
+    int nine;
+    int other_nine;
+    int lowest_gap [2];
+    nine = find_occasion("k_all", 9);
+    other_nine = find_occasion("errors", 9);
+    short_one = find_occasion("k_all", 3);
+    eleven = find_occasion("k_all", 11);
+    if (lib_cycles[nine] < 150 || lib_cycles[nine] > 250 || lib_cycles[other_nine] < 150) begin
+      fail("K = 9 occasions of k_all and errors do not search for 150 to 250 cycles");
+      finish_run();
+    end
+    source_gap_max = 0;
+    out_ready_mode = 0;
+    lowest_gap = '{18, 12};
+
+    // Second variant: two short K = 11 occasions back to back before the next one
+    for (int variant = 0; variant < 2; variant++) begin
+      string pattern;
+      bit    seen [ENGINE_COUNT];
+      int    first_zero;
+      seen = '{0, 0, 0};
+      pattern = "";
+      first_zero = -1;
+      for (int gap = lowest_gap[variant]; gap <= lowest_gap[variant] + 20; gap += variant + 1) begin
+        int tags [4];
+        int next_one;
+        tags[0] = send_tracked(nine, SEND_AS_IS, 0, 0);
+        tags[1] = send_tracked(other_nine, SEND_AS_IS, 0, 0);
+        tags[2] = send_tracked(other_nine, SEND_AS_IS, 0, 0);
+        tags[3] = send_tracked(short_one, SEND_AS_IS, 0, 0);
+        void'(send_tracked(eleven, SEND_EARLY_LAST, 2, gap));
+        if (variant == 1) begin
+          void'(send_tracked(eleven, SEND_EARLY_LAST, 2, 0));
+        end
+        next_one = send_tracked(short_one, SEND_AS_IS, 0, 0);
+        wait_results(20000, 10);
+        if (engine_of(tags[0]) != 0 || engine_of(tags[1]) != 1 || engine_of(tags[2]) != 2 ||
+            engine_of(tags[3]) != 0) begin
+          fail($sformatf("copies on two engines, gap %0d: set-up occasions went to engines %0d %0d %0d %0d, not 0 1 2 0",
+                         gap, engine_of(tags[0]), engine_of(tags[1]), engine_of(tags[2]),
+                         engine_of(tags[3])));
+        end
+        if (engine_of(next_one) > 1) begin
+          fail($sformatf("copies on two engines, gap %0d: next occasion went to engine %0d, so a cancelled copy on engine 1 still ran",
+                         gap, engine_of(next_one)));
+        end
+        seen[engine_of(next_one)] = 1'b1;
+        if (engine_of(next_one) == 0 && first_zero < 0) begin
+          first_zero = gap;
+        end
+        pattern = {pattern, $sformatf("%0d", engine_of(next_one))};
+      end
+      note($sformatf("copies on two engines (%s): engine of the next occasion for gaps %0d to %0d in steps of %0d: %s",
+                     variant == 0 ? string'("one short K = 11 occasion") : string'("two short K = 11 occasions"),
+                     lowest_gap[variant], lowest_gap[variant] + 20, variant + 1, pattern));
+      if (!seen[0] || !seen[1]) begin
+        fail($sformatf("copies on two engines: the search end on engine 0 never fell %s the next first beat",
+                       seen[0] ? string'("after") : string'("before")));
+      end else begin
+        note($sformatf("  first gap with engine 0: %0d; the short occasion before it went to engine 1", first_zero));
+      end
+    end
+  endtask
+
+  // A result held behind a stalled chain holds back its engine's next search.
+  // The pair X then Y on engine 0, with engines 1 and 2 busy so that Y takes
+  // the second slot, is run with chain_out_ready high and then with the chain
+  // stage full. Y, capped at 1024 cycles, must give the same result and leave
+  // as long after X as without the hold.
+  task automatic held_search();
+    int     first;
+    int     second;
+    int     others [2];
+    int     tags [4];
+    longint unheld_spacing;
+    longint unheld_wait;
+    longint release_cycle;
+    int     engine;
+    logic [31:0] status;
+    load_set("k_all");
+    load_set("capped");
+    require_same_config("k_all", "capped");
+    load_table_for("k_all");
+    load_table_for("capped");
+    configure_for("capped");
+    first = find_occasion("k_all", 10);
+    others = '{find_occasion("k_all", 9), find_occasion("k_all", 9)};
+    second = -1;
+    for (int i = 0; i < set_size["capped"]; i++) begin
+      if (occasion_capped(set_first["capped"] + i) && second < 0) begin
+        second = set_first["capped"] + i;
+      end
+    end
+    if (second < 0 || lib_cycles[first] < 400) begin
+      fail("k_all and capped have no long search followed by a capped one");
+      finish_run();
+    end
+    source_gap_max = 0;
+
+    // Without a hold
+    out_ready_mode = 0;
+    tags[0] = send_tracked(first, SEND_AS_IS, 0, 0);
+    tags[1] = send_tracked(others[0], SEND_AS_IS, 0, 0);
+    tags[2] = send_tracked(others[1], SEND_AS_IS, 0, 0);
+    tags[3] = send_tracked(second, SEND_AS_IS, 0, 0);
+    wait_results(20000, 20);
+    engine = engine_of(tags[0]);
+    if (engine_of(tags[3]) != engine) begin
+      fail($sformatf("held search set-up: the capped occasion went to engine %0d, not %0d", engine_of(tags[3]),
+                     engine));
+    end
+    unheld_spacing = exp_result[tags[3]] - exp_result[tags[0]];
+    unheld_wait = exp_result[tags[0]] - exp_accept[tags[0]];
+
+    // With the chain stage full of a passing word
+    out_ready_mode = 2;
+    send_passing(0);
+    for (int cycles = 0; cycles < 100 && pass_inside.size() == 0; cycles++) begin
+      @(negedge clk_core);
+    end
+    if (pass_inside.size() == 0) begin
+      fail("held search: the passing word was not taken into the chain stage");
+      finish_run();
+    end
+    tags[0] = send_tracked(first, SEND_AS_IS, 0, 0);
+    tags[1] = send_tracked(others[0], SEND_AS_IS, 0, 0);
+    tags[2] = send_tracked(others[1], SEND_AS_IS, 0, 0);
+    tags[3] = send_tracked(second, SEND_AS_IS, 0, 0);
+    wait_accepted(tags[0], 2000);
+    while (core_cycle < exp_accept[tags[0]] + unheld_wait + 100) begin
+      @(negedge clk_core);
+    end
+    apb_read(ADDR_ENGINE_STATUS, status);
+    check_status_bits(status, "with a result held");
+    if (!status[4 * engine + 3] || status[4 * engine + 2] || status[4 * engine +: 2] == 2'b00 ||
+        status[4 * engine +: 2] == 2'b11) begin
+      fail($sformatf("ENGINE_STATUS %08h with a result held: engine %0d should wait with one slot busy and not search",
+                     status, engine));
+    end
+    core_cycles(100);
+    release_cycle = core_cycle;
+    out_ready_mode = 0;
+    wait_results(20000, 20);
+    wait_passing(2000);
+    note($sformatf("held search: Y left %0d cycles after X without a hold and %0d with X held until %0d cycles after its search",
+                   unheld_spacing, exp_result[tags[3]] - exp_result[tags[0]],
+                   release_cycle - exp_accept[tags[0]] - unheld_wait));
+    if (exp_result[tags[0]] <= release_cycle) begin
+      fail("held search: the first result left before the chain was released");
+    end
+    if (exp_result[tags[3]] - exp_result[tags[0]] != unheld_spacing) begin
+      fail($sformatf("held search: Y left %0d cycles after X, %0d without a hold",
+                     exp_result[tags[3]] - exp_result[tags[0]], unheld_spacing));
+    end
+  endtask
+
+  // Overlapping rst_core_n and presetn pulses that end in either order or
+  // together. In the first cycle after both end a first beat and a chain word
+  // are offered and an APB access starts its access phase.
+  task automatic overlapping_resets();
+    real core_fall [9];
+    real apb_width [9];
+    real rise_offset [9];
+    real shift [9];
+    core_fall   = '{1.3, 6.7, 1.3, 6.7, 1.3, 4.4, 6.7, 1.3, 2.9};
+    apb_width   = '{31.1, 18.3, 12.0, 14.2, 22.4, 9.7, 16.6, 26.5, 11.3};
+    rise_offset = '{-23.3, -7.9, -1.6, -0.3, 0.0, 0.0, 0.4, 2.2, 9.1};
+    shift       = '{0.7, 3.9, 6.2, 8.8, 2.35, 5.5, 9.6, 4.1, 7.3};
+    load_set("sparse");
+    load_table_for("sparse");
+    source_gap_max = 0;
+    out_ready_mode = 0;
+    foreach (core_fall[i]) begin
+      real         apb_fall;
+      real         apb_rise;
+      real         core_rise;
+      real         both_end;
+      real         first_edge;
+      longint      end_cycle;
+      logic [31:0] value;
+      logic [31:0] written;
+      int          response;
+      int          tag;
+      int          sequence_number;
+      int          waits;
+      apb_write(ADDR_RADIUS_INIT, 32'h0FFF_FFF3);
+      apb_write(ADDR_CYCLE_CAP, 32'h0000_03FF);
+      apb_idle();
+      written = 32'h0FFF_FFF0 | 32'(i % 8);
+
+      // Pulses
+      @(negedge pclk);
+      #(shift[i]);
+      apb_fall  = 3.1;
+      apb_rise  = apb_fall + apb_width[i];
+      core_rise = apb_rise + rise_offset[i];
+      fork
+        begin
+          #(core_fall[i]);
+          rst_core_n = 1'b0;
+          #(core_rise - core_fall[i]);
+          rst_core_n = 1'b1;
+        end
+        begin
+          #(apb_fall);
+          presetn = 1'b0;
+          #(apb_rise - apb_fall);
+          presetn = 1'b1;
+        end
+      join
+      both_end = $realtime;
+      end_cycle = core_cycle;
+
+      // An access on every port in the first cycle after both resets
+      tag = send_tracked(set_first["sparse"] + i % set_size["sparse"], SEND_AS_IS, 0, 0);
+      sequence_number = pass_sequence;
+      send_passing(0);
+      first_edge = PCLK_OFFSET + 10.0 * $ceil((both_end - PCLK_OFFSET) / 10.0);
+      if (both_end < first_edge - PCLK_HALF) begin
+        @(negedge pclk);
+      end
+      apb_psel    = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite  = i % 2 == 0;
+      apb_paddr   = i % 2 == 0 ? ADDR_RADIUS_INIT : ADDR_ID;
+      apb_pwdata  = written;
+      @(negedge pclk);
+      apb_penable = 1'b1;
+      response = RESP_ABORTED;
+      for (waits = 0; waits < 400; waits++) begin
+        @(negedge pclk);
+        if (apb_pready) begin
+          response = apb_pslverr ? RESP_SLVERR : RESP_OKAY;
+          value = apb_prdata;
+          break;
+        end
+      end
+      @(negedge pclk);
+      apb_idle();
+
+      if (response != RESP_OKAY || (i % 2 == 1 && value !== ID_VALUE)) begin
+        fail($sformatf("both resets, core end %0.1f ns after the APB end: first %s ended with response %0d (prdata %08h)",
+                       rise_offset[i], i % 2 == 0 ? string'("write") : string'("ID read"), response, value));
+      end
+      if (i % 2 == 0) begin
+        check_register(ADDR_RADIUS_INIT, written, "RADIUS_INIT written right after both resets");
+        apb_write(ADDR_RADIUS_INIT, 32'h0FFF_FFFF);
+        check_register(ADDR_RADIUS_INIT, 32'h0FFF_FFFF, "RADIUS_INIT after a second write");
+      end else begin
+        check_register(ADDR_RADIUS_INIT, RADIUS_RESET, "RADIUS_INIT after both resets");
+      end
+      check_register(ADDR_CYCLE_CAP, CAP_RESET, "CYCLE_CAP after both resets");
+      wait_results(20000, 10);
+      wait_passing(2000);
+      if (exp_accept[tag] - end_cycle > 8) begin
+        fail($sformatf("both resets, core end %0.1f ns after the APB end: first beat taken %0d cycles after both ended",
+                       rise_offset[i], exp_accept[tag] - end_cycle));
+      end
+      if (!pass_taken_at.exists(sequence_number) || pass_taken_at[sequence_number] - end_cycle > 8) begin
+        fail($sformatf("both resets, core end %0.1f ns after the APB end: chain word not taken within 8 cycles",
+                       rise_offset[i]));
+      end
+      note($sformatf("both resets, core end %0.1f ns after the APB end: first beat and chain word taken %0d and %0d cycles after both, %s with %0d wait states",
+                     rise_offset[i], exp_accept[tag] - end_cycle,
+                     pass_taken_at.exists(sequence_number) ? pass_taken_at[sequence_number] - end_cycle : -1,
+                     i % 2 == 0 ? string'("write") : string'("ID read"), waits));
+      check_counters($sformatf("after both resets (case %0d)", i));
+    end
+  endtask
+
+  // ===========================================================================
   // Runs
   // ===========================================================================
 
@@ -1431,6 +2326,15 @@ module uci_sd_tb;
     end
     wait_results(20000);
     check_counters("after the capped runs");
+
+    // CYCLE_CAP written at a search start and during a search
+    load_set("cap_write");
+    load_table_for("cap_write");
+    accept_log.delete();
+    sweep_register_write("cap_write", ADDR_CYCLE_CAP);
+    register_write_during_search("cap_write", ADDR_CYCLE_CAP);
+    check_assignment("cap_write");
+    check_counters("after the CYCLE_CAP writes");
     check_idle_status("after the capped runs");
   endtask
 
@@ -1484,6 +2388,13 @@ module uci_sd_tb;
     end
     check_assignment("workload");
     check_engines_used("workload", ENGINE_COUNT);
+    for (int e = 0; e < ENGINE_COUNT; e++) begin
+      note($sformatf("workload: %0d result(s) of engine %0d loaded while its previous occasion was still in it",
+                     engine_shared[e], e));
+      if (engine_shared[e] == 0) begin
+        fail($sformatf("workload: engine %0d never held two occasions, so its load order was not judged", e));
+      end
+    end
     check_counters("after the workload");
     check_idle_status("after the workload");
   endtask
@@ -1582,6 +2493,14 @@ module uci_sd_tb;
     end
     check_assignment("empty_leaf");
     check_counters("after the special cases");
+
+    // RADIUS_INIT written at a search start and during a search
+    load_set("radius_write");
+    load_table_for("radius_write");
+    sweep_register_write("radius_write", ADDR_RADIUS_INIT);
+    register_write_during_search("radius_write", ADDR_RADIUS_INIT);
+    check_assignment("radius_write");
+    check_counters("after the RADIUS_INIT writes");
     check_idle_status("after the special cases");
   endtask
 
@@ -1674,6 +2593,11 @@ module uci_sd_tb;
     void'(send_tracked(good_three, SEND_AS_IS, 0, 0));
     wait_results(100000);
     check_counters("after slot reuse");
+
+    meet_error_and_engine_results();
+    copies_at_one_engine();
+    copies_at_two_engines();
+    check_counters("after the table copies");
     check_idle_status("after the error runs");
   endtask
 
@@ -1773,6 +2697,10 @@ module uci_sd_tb;
     end
     check_counters("after the chain traffic");
     check_idle_status("after the chain traffic");
+
+    held_search();
+    check_counters("after the held search");
+    check_idle_status("after the held search");
   endtask
 
   task automatic run_apb();
@@ -1919,6 +2847,11 @@ module uci_sd_tb;
     wait_results(50000);
     check_counters("after the searches");
     check_idle_status("after the searches");
+
+    read_counters_under_traffic();
+    sweep_table_write();
+    check_counters("after the table write sweep");
+    check_idle_status("after the table write sweep");
   endtask
 
   // APB access with a core reset pulse at a time after its setup cycle begins
@@ -2282,6 +3215,9 @@ module uci_sd_tb;
     check_register(ADDR_CYCLE_CAP, 32'h0000_03FF, "CYCLE_CAP after the APB resets");
     check_counters("after the APB resets");
     check_idle_status("after the APB resets");
+
+    overlapping_resets();
+    check_idle_status("after both resets");
   endtask
 
   // ===========================================================================
@@ -2621,10 +3557,13 @@ module uci_sd_tb;
 
     // Watchdog at about twice the simulated time of each run
     case (test_name)
-      "apb":       limit_ns = 100000.0;
-      "chain":     limit_ns = 20000.0;
-      "reset_apb": limit_ns = 20000.0;
+      "apb":       limit_ns = 150000.0;
+      "capped":    limit_ns = 70000.0;
+      "chain":     limit_ns = 40000.0;
+      "errors":    limit_ns = 90000.0;
+      "reset_apb": limit_ns = 30000.0;
       "reset_apb_first": limit_ns = 500000.0;
+      "special":   limit_ns = 80000.0;
       "workload":  limit_ns = 25000.0;
       default:     limit_ns = 45000.0;
     endcase
