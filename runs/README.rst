@@ -4,7 +4,10 @@ uci_sd runs
 
 Every run that decided something has a record in this folder. The table
 lists them with the stage each reached. Timing is at the SS corner. A dash
-means that the stage did not give the figure.
+means that the stage did not give the figure. Every run number in use has a
+row. r17 was stopped in detailed routing and is described in the record of
+r16. No figure, report or commit was kept under the numbers r22 and r24, so
+their rows are empty.
 
 .. list-table::
    :header-rows: 1
@@ -172,6 +175,15 @@ means that the stage did not give the figure.
      - 0
      - 38,096
      - r16_clock_balance_route.rst
+   * - r17
+     - 20 ps more chain-input margin at global route, stopped in detailed routing
+     - –
+     - –
+     - –
+     - –
+     - –
+     - 38,096
+     - r16_clock_balance_route.rst
    * - r18a
      - 56% outline, engine 2 west, global route (stopped)
      - +10.1
@@ -217,6 +229,15 @@ means that the stage did not give the figure.
      - 0
      - 36,774
      - r21_signoff_56pct.rst
+   * - r22
+     - no run recorded under this number
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
    * - r23
      - finishing stage again (port net names), views and sign-off
      - +14.4
@@ -226,6 +247,15 @@ means that the stage did not give the figure.
      - 0
      - 36,774
      - r21_signoff_56pct.rst
+   * - r24
+     - no run recorded under this number
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
    * - r25
      - whole ``make signoff`` of commit 3fcc702 and the release run (SIGNOFF PASS), release 1.0
      - +14.4
