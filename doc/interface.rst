@@ -350,7 +350,10 @@ the requests meet (verification plan, section 3).
      - Round robin among the bridge and the engines, one word per cycle. A
        request waits at most one cycle for each other requester.
      - ``workload`` (table reads under load return the loaded word, with at
-       most one wait state more than a register read)
+       most one wait state more than a register read) and ``apb`` (phase
+       table write over a copy). A table write that meets a copy of 14 or
+       22 words waits at most one ``pclk`` cycle more than the same write on
+       an idle macro.
    * - Table copies of two engines
      - Round robin as above. Two copies do not overlap in operation, because
        a copy of at most 22 words ends within the 58 beats of its occasion,

@@ -129,7 +129,8 @@ ends with ``BENCH PASS`` or ``BENCH FAIL``. All runs together take under
        back against accesses after an idle cycle. The counters are read back
        to back under traffic (phase counters under traffic), and a table word
        is written over the copies of the occasions that use it (phase table
-       write over a copy)
+       write over a copy), where each write may wait at most one ``pclk``
+       cycle more than on an idle macro
    * - ``reset_core``
      - ``rst_core_n`` pulses shorter than one ``pclk`` period during stream
        traffic, chain traffic, APB register writes and reads and table

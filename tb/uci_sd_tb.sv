@@ -1428,6 +1428,11 @@ module uci_sd_tb;
   localparam int TABLE_SWEEP_STEPS    = 80;
   localparam int REGISTER_SWEEP_STEPS = 80;
 
+  // K = 11 steps of the table write sweep, one clk_core cycle apart, and the
+  // writes that measure the same table write on an idle macro
+  localparam int ELEVEN_SWEEP_STEPS = 25;
+  localparam int IDLE_TABLE_WRITES  = 24;
+
   // Slack between a counter event and the port that shows it, in clk_core cycles
   localparam longint COUNTER_SLACK = 3;
 
@@ -1536,6 +1541,52 @@ module uci_sd_tb;
     end
   endtask
 
+  // Prints the most pclk wait states of the table write at each offset, and
+  // fails on a step that waited more than one over the same write on an idle
+  // macro. Round robin delays the write by at most one clk_core cycle behind one
+  // copying engine, which moves apb_pready by at most one pclk cycle.
+  task automatic judge_write_waits(input string phase, input longint offsets [$], input int waits [$],
+                                   input int idle_waits);
+    longint lowest;
+    longint highest;
+    int     most [longint];
+    int     over;
+    int     worst;
+    string  pattern;
+    lowest = offsets[0];
+    highest = offsets[0];
+    over = 0;
+    worst = -1;
+    foreach (offsets[i]) begin
+      lowest  = offsets[i] < lowest ? offsets[i] : lowest;
+      highest = offsets[i] > highest ? offsets[i] : highest;
+      if (!most.exists(offsets[i]) || waits[i] > most[offsets[i]]) begin
+        most[offsets[i]] = waits[i];
+      end
+      if (waits[i] > idle_waits + 1) begin
+        over++;
+        if (worst < 0 || waits[i] > waits[worst]) begin
+          worst = i;
+        end
+      end
+    end
+    pattern = "";
+    for (longint d = lowest; d <= highest; d++) begin
+      if (!most.exists(d)) begin
+        pattern = {pattern, "."};
+      end else begin
+        pattern = {pattern, most[d] > 9 ? string'("+") : $sformatf("%0d", most[d])};
+      end
+    end
+    note($sformatf("%s: most pclk wait states by offset %0d to %0d, %0d on an idle macro:", phase,
+                   lowest, highest, idle_waits));
+    note($sformatf("  %s", pattern));
+    if (over > 0) begin
+      fail($sformatf("%s: %0d step(s) waited more than %0d pclk cycles, one over the same write on an idle macro; worst %0d at offset %0d, so the bridge waited longer than one clk_core cycle behind the copy",
+                     phase, over, idle_waits + 1, waits[worst], offsets[worst]));
+    end
+  endtask
+
   // APB write of a table word swept in clk_core steps over the copy of the word
   // into an engine, with the first beat from about 13 cycles before the
   // write's access phase to 27 after it. Each step writes the other of the two values,
@@ -1550,36 +1601,64 @@ module uci_sd_tb;
     int          tags [$];
     longint      offsets [$];
     longint      phases [$];
+    int          waits [$];
+    int          gaps [$];
+    int          idle_low;
+    int          idle_high;
+    int          eleven;
+    int          crossing;
+    longint      eleven_offsets [$];
+    int          eleven_waits [$];
     name = "table_write";
     load_set(name);
     if (!set_write_address.exists(name) || set_write_address[name] < 32'h400) begin
       fail("case set table_write has no table write");
       finish_run();
     end
+    load_set("k_all");
+    require_same_config(name, "k_all");
     load_table_for(name);
+    load_table_k(11);
     configure_for(name);
     address = 12'(set_write_address[name]);
     values = '{table_word[int'(address[9:2])], set_write_value[name]};
     first = set_first[name];
     count = set_size[name];
+    eleven = find_occasion("k_all", 11);
     check_register(address, values[0], "table word before the write sweep");
     source_gap_max = 0;
     holds = 0;
+
+    // Same write on an idle macro
+    idle_low = 1000;
+    idle_high = 0;
+    for (int i = 0; i < IDLE_TABLE_WRITES; i++) begin
+      pclk_cycles(3 + i % 4);
+      apb_write(address, values[0]);
+      idle_low = apb_last_waits < idle_low ? apb_last_waits : idle_low;
+      idle_high = apb_last_waits > idle_high ? apb_last_waits : idle_high;
+    end
+    note($sformatf("table write over a copy: %0d to %0d pclk wait states on an idle macro (%0d writes)",
+                   idle_low, idle_high, IDLE_TABLE_WRITES));
 
     for (int step = 0; step < TABLE_SWEEP_STEPS; step++) begin
       int occasion;
       int later;
       int tag;
+      int gap;
       occasion = first + step % count;
+      gap = 5 + step / 2;
       @(negedge pclk);
       fork
         apb_write(address, values[1 - holds]);
         begin
-          tag = send(occasion, SEND_AS_IS, 0, 5 + step / 2);
+          tag = send(occasion, SEND_AS_IS, 0, gap);
           expect_either(tag, occasion, holds == 1);
         end
       join
       phases.push_back(apb_phase_cycle);
+      waits.push_back(apb_last_waits);
+      gaps.push_back(gap);
       tags.push_back(tag);
 
       later = send(first + (step + 1) % count, SEND_AS_IS, 0, 0);
@@ -1595,9 +1674,41 @@ module uci_sd_tb;
       offsets.push_back(exp_accept[tags[i]] - phases[i]);
     end
     judge_write_sweep("table write over a copy (offset of the first beat)", tags, offsets);
+    judge_write_waits("table write over a K = 7 copy", offsets, waits, idle_high);
     if (holds == 1) begin
       apb_write(address, values[0]);
     end
+
+    // K = 11 steps over a 22-word copy, too long for a write that waits behind
+    // it to stay within one pclk cycle. They are placed around the first K = 7
+    // step that saw the written value, whose word is the eleventh of its copy,
+    // and reach 12 cycles to each side. The write keeps the word's value, so the
+    // K = 11 results stay exact.
+    crossing = -1;
+    foreach (tags[i]) begin
+      if (exp_took_other[tags[i]] && (crossing < 0 || offsets[i] < offsets[crossing])) begin
+        crossing = i;
+      end
+    end
+    if (crossing < 0 || gaps[crossing] < 12) begin
+      fail("table write over a copy: no place for the K = 11 steps, since the K = 7 steps saw the written value too early or never");
+      finish_run();
+    end
+    for (int step = 0; step < ELEVEN_SWEEP_STEPS; step++) begin
+      int     tag;
+      longint phase;
+      @(negedge pclk);
+      fork
+        apb_write(address, values[0]);
+        tag = send_tracked(eleven, SEND_AS_IS, 0, gaps[crossing] - 12 + step);
+      join
+      phase = apb_phase_cycle;
+      eleven_waits.push_back(apb_last_waits);
+      wait_last_beat(tag, 2000);
+      eleven_offsets.push_back(exp_accept[tag] - phase);
+    end
+    wait_results(20000, 20);
+    judge_write_waits("table write over a K = 11 copy", eleven_offsets, eleven_waits, idle_high);
     check_register(address, values[0], "table word after the write sweep");
   endtask
 
