@@ -155,6 +155,78 @@ from   = ["u_bridge.response_data", "u_bridge.response_error"]
 reason = "held in clk_core registers while the acknowledge is up, and taken in pclk under the synchronized acknowledge"
 
 # ------------------------------------------------------------------------------
+# Bench faults
+# ------------------------------------------------------------------------------
+
+# Each concurrent-request check of the bench against a fault that it must
+# catch. They run at a release only, because every one builds the bench again.
+
+[[fault]]
+patch   = "tests/bench_faults/table_collision.patch"
+fails   = "bench:run/test=apb"
+release = true
+
+[[fault]]
+patch   = "tests/bench_faults/arbiter_fixed.patch"
+fails   = "bench:run/test=apb"
+release = true
+
+[[fault]]
+patch   = "tests/bench_faults/copy_cancel.patch"
+fails   = "bench:run/test=errors"
+release = true
+
+[[fault]]
+patch   = "tests/bench_faults/loader_merge.patch"
+fails   = "bench:run/test=errors"
+release = true
+
+[[fault]]
+patch   = "tests/bench_faults/local_merge.patch"
+fails   = "bench:run/test=errors"
+release = true
+
+[[fault]]
+patch   = "tests/bench_faults/cap_torn.patch"
+fails   = "bench:run/test=capped"
+release = true
+
+[[fault]]
+patch   = "tests/bench_faults/radius_model.patch"
+fails   = "bench:run/test=special"
+release = true
+
+[[fault]]
+patch   = "tests/bench_faults/cap_live.patch"
+fails   = "bench:run/test=capped"
+release = true
+
+[[fault]]
+patch   = "tests/bench_faults/radius_live.patch"
+fails   = "bench:run/test=special"
+release = true
+
+[[fault]]
+patch   = "tests/bench_faults/counter_lost.patch"
+fails   = "bench:run/test=apb"
+release = true
+
+[[fault]]
+patch   = "tests/bench_faults/reset_overlap.patch"
+fails   = "bench:run/test=reset_apb"
+release = true
+
+[[fault]]
+patch   = "tests/bench_faults/held_search.patch"
+fails   = "bench:run/test=chain"
+release = true
+
+[[fault]]
+patch   = "tests/bench_faults/load_order.patch"
+fails   = "bench:run/test=workload"
+release = true
+
+# ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 
