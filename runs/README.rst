@@ -265,3 +265,21 @@ their rows are empty.
      - 0
      - 36,774
      - r25_release.rst
+   * - r26
+     - bench runs for the concurrent-request rules, sign-off of the sources
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - r26_concurrent_rules.rst
+   * - r27
+     - rebuild of the release 1.0 layout, whole ``make signoff`` and release run of release 1.0.1
+     - +14.4
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 36,774
+     - r27_release_1_0_1.rst, r27_worst_paths.rst
