@@ -512,3 +512,11 @@ the following.
 Release 1.0 is the layout of r25, ``make signoff`` in a clean clone of commit
 3fcc702. Its sign-off run and the release run give SIGNOFF PASS, and the
 clock, model, abutted and flat checks pass on it (runs/r25_release.rst).
+
+Release 1.0.1 (commit 661a8da) changes the testbench, its cases and the
+documents only. Every concurrent-request rule of the interface reference now
+has a bench run, and none failed on the RTL of 1.0 (runs/r26), so the layout
+is rebuilt from the same flow inputs. Nothing changes for an integrator. The
+pins, the outline and the views are those of 1.0, the committed abstract and
+models equal the ones that r27 built from commit 661a8da, and every layout
+and timing figure of r27 repeats r25's.
