@@ -16,8 +16,8 @@ tag, not by order) and the search held behind a waiting result (only
 =========
 
 Commit 3e6806e adds phases to the bench's existing runs, so the bench keeps
-its twelve runs, and the release commit of 1.0.1 adds the wait check of the
-table arbiter (section 5). The phases were written from the interface reference and the
+its twelve runs, and commit 220215a adds the wait check of the table arbiter
+(section 5). The phases were written from the interface reference and the
 specification, and drive and read the ports only. Three new case sets
 (``table_write``, ``radius_write`` and ``cap_write``) come from the reference
 model with the results for the value before and after their APB write, and the
@@ -210,8 +210,8 @@ on commit 3e6806e gave the following.
 
 The figures of the release 1.0 bench are those of r25, but for its
 simulation time, which was measured on the same machine as r26 before the
-change. The mutant draw depends on the RTL only, so the five survivors of r03 were
-drawn again and run against every new phase. All five still survive. Four
+change. The mutant draw depends on the RTL only, so the five survivors of
+r03 were drawn again and run against every new phase. All five still survive. Four
 keep the reasons of r03. The settle counter's reset value of 1 passes while
 ``occ_tready`` is still low after reset. The slot compare of engine 1's copy
 cancel is always true when an abort comes, because an abort names the
