@@ -242,6 +242,10 @@ The checks have the following limits.
   seen to fail there. ``CYCLE_CAP`` uses a new value whose result no other
   cap gives, and the torn write was caught.
 * Writes during a search only lower the value.
+* The wait check counts ``pclk`` wait states, about ten ``clk_core`` cycles
+  each, so it sees a table write held for roughly 11 cycles or more. An
+  arbiter that holds the bridge for 2 to 10 cycles would pass, and one
+  copying engine is the only other requester exercised.
 * Two copies running at once on different engines cannot be seen at the
   ports. The phases read copy activity through the assignment rule, so an
   RTL that ignored copies in the assignment would make them void.
