@@ -1,6 +1,6 @@
-==============================================
+===============================================
 r26 Bench runs for the concurrent-request rules
-==============================================
+===============================================
 
 1. Cause
 ========

@@ -1,6 +1,6 @@
-==========================================
+===========================================
 r27 Release build of commit 661a8da (1.0.1)
-==========================================
+===========================================
 
 1. Purpose
 ==========
