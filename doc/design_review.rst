@@ -239,7 +239,73 @@ the section and reported the five cases below.
        ff203f6.
      - Floorplan check in CI (pin sides and layers) and runs/r21
 
-4. Rejected finding
+4. Findings on the spare-cell plan
+==================================
+
+The spare-cell plan of specification section 9.1 was read before the flow was
+changed by a reader who had only the requirements and the floorplan section
+with the plan. The reader worked a sticky status bit in the strip, a 28-bit
+compare flag at each engine's result, a changed reset value or constant, and
+a gate on a hold or setup path through the plan, and reported the five cases
+below. The plan was fixed for S1 to S4 before the layout was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A flag for a 28-bit metric equal to a constant needs 27 two-input
+       gates in five levels. A group had four cells that serve as a two-input
+       NAND or NOR, so one engine's flag took seven groups, not two.
+     - high
+     - Each band group also holds two NAND4xp75, two NOR4xp75 and a BUFx4.
+       Two neighbouring band groups then hold eight four-input gates, which
+       build the compare in about ten gates.
+     - Floorplan check (kinds of every band group) on the placed and routed
+       block of runs/r28
+   * - S2
+     - A condition from engine 1, about 150 um from the strip, loads an x1
+       spare with 26 fF of wire. The net slows by about 140 ps and its slew
+       passes the Liberty tables, and the plan gave no repeater.
+     - medium
+     - The band's BUFx4 repeats such a wire every 40 um (47 ps a stage at
+       SS), and the fix table lists it.
+     - scripts/spare_wire.tcl, figures in section 9.1.1
+   * - S3
+     - Rebuilt trees read 342 to 346 ps against the 350 ps limit, and a
+       global route reads about 25 ps slower, so the plan had no global-route
+       figure that passes or stops a run.
+     - medium
+     - The spare layout is judged on its global route against r27's global
+       route, both by scripts/check_clocks.tcl (345.0 ps), and a rise of more
+       than the 7.6 ps margin stops the run. The routed block is judged by
+       the same script.
+     - scripts/check_clocks.tcl on the global route and on the routed block
+       of runs/r28
+   * - S4
+     - Synthesis folds most constants into logic, so a tie cell cannot change
+       them. A reset value of 1 needs an INV and a NAND2 in series on D, about
+       44 ps at SS, which the plan still allowed at the endpoints under 60 ps.
+     - medium
+     - The fix table gives one inverter for each changed bit of a folded
+       constant and the two gates of a reset change, and the list of what
+       cannot be done excludes reset changes at those endpoints.
+     - Section 9.1.5 against the endpoint table of scripts/setup_margins.tcl
+   * - S5
+     - Chain 15 holds 102 flops and the others 874 or 875, so each pattern
+       shifts 48 cycles more than 16 equal chains would.
+     - low
+     - None. Chain 15 holds the ``pclk`` flops so that no chain crosses a
+       clock domain, as in release 1.0 (88 against 870).
+     - Floorplan check (chain balance of chains 0 to 14) and the scan shift
+       simulation of runs/r28
+
+5. Rejected finding
 ===================
 
 Binding utilization and skew to the sign-off tool's own figures was considered

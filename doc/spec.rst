@@ -451,3 +451,317 @@ every copy, so the straps of abutted copies line up.
 
 Utilization counts standard cells and taps plus macros over the core area,
 measured on the routed block by scripts/utilization.tcl.
+
+9.1 Spare cells
+---------------
+
+Spare cells let a later logic fix be made in the metal layers alone. They sit
+in groups on a regular grid over every region of standard cells, so that a
+fix finds its gates and a flop within about 20 um of the logic that it
+changes. The groups are placed by flow/spares.tcl after global placement, and
+their kinds, pitch and sites are set in flow/spare_grid.tcl.
+
+Each group holds the cells of the following table. The kinds cover the usual
+metal fixes of this block: a sticky status bit with its set, clear and read
+logic, a flag from a wide compare at an engine's result, a changed reset value
+or constant, a gate or buffer added on a hold or setup path, and a repeated
+long wire. Every cell is LVT, the flavour of the block's logic and flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 14 40
+
+   * - Cell
+     - Count in a group
+     - Area each (um2)
+     - Use
+   * - ``INVx1``
+     - 2
+     - 0.044
+     - Inversion, polarity of a set or enable
+   * - ``NAND2x1``, ``NOR2x1``
+     - 1 each
+     - 0.087
+     - AND and OR terms, read-mux select
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - 0.146
+     - Set and clear of a sticky bit, two-way mux, two-input NOR or NAND
+       with one side tied
+   * - ``XNOR2x1``
+     - 1
+     - 0.175
+     - Bit compare, inverter with one input tied
+   * - ``BUFx2``
+     - 1
+     - 0.073
+     - Hold delay, load split
+   * - ``SDFHx1`` on ``clk_core``
+     - 1
+     - 0.365
+     - New state, already on a scan chain
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - 0.044
+     - Hold the spare inputs, give both constants to a fix
+   * - ``SDFHx1`` on ``pclk``
+     - 1, west strip only
+     - 0.365
+     - New state on the APB side
+   * - ``NAND4xp75``, ``NOR4xp75``
+     - 2 each, band only
+     - 0.204
+     - Wide compare at an engine's result
+   * - ``BUFx4``
+     - 1, band only
+     - 0.102
+     - Repeater of a long wire
+
+A group takes 1.254 um2, a group of the west strip 1.619 um2 and a group of
+the band 2.172 um2.
+
+9.1.1 Grid
+~~~~~~~~~~
+
+The regions are found from the macros as the floorplan places them: the west
+strip, the band between the SRAM rows, each engine's channel, and the open
+stretches of the south row on either side of engine 2's SRAMs. Each region is
+cut into the fewest equal cells that are no larger than 20 um in either
+direction, and a group sits at the centre of each cell. A site whose group
+would enter an SRAM halo is dropped, which removes the two strip sites beside
+the table SRAM. The north row has no open stretch, since its SRAMs and halos
+fill it. The following table gives the grid on the floorplan of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 18 16 16
+
+   * - Region
+     - Size (um)
+     - Grid
+     - Pitch (um)
+     - Groups
+   * - West strip
+     - 36.22 x 151.20
+     - 2 x 8, 2 dropped
+     - 18.1 x 18.9
+     - 14
+   * - Band
+     - 207.00 x 53.52
+     - 11 x 3
+     - 18.8 x 17.8
+     - 33
+   * - Channels of engines 0, 1 and 2
+     - 30.00 x 48.84 each
+     - 2 x 3 each
+     - 15.0 x 16.3
+     - 18
+   * - South row, west and east of engine 2
+     - 51.25 x 48.84 each
+     - 3 x 3 each
+     - 17.1 x 16.3
+     - 18
+
+The channels are counted between the halos of their SRAMs. There are 83
+groups with 1,092 cells: 926 spare gates and flops, of which 97 are flops, and
+166 tie cells. That is 1.6% of the 67,083 cells of release 1.0, and 139.5 um2.
+
+The flops and tie cells of a group are placed side by side in the row of its
+site, centred on it, the common gates in the row above and the band's own
+gates in the row below. They are placed on legal sites clear of the taps and
+fixed there (FIRM) before the rest of the cells are legalized, so that no
+later step moves them.
+
+The distance from a cell to its nearest group was measured with
+scripts/spare_reach.tcl on the routed block of r27, to which the placement
+code of flow/spares.tcl had added the 83 groups of the first draft of this
+plan, without the band's own gates. Half the 67,083 cells lie within 8.7 um of a group, 90% within
+13.5 um and 99% within 16.7 um. The longest distance is 23.2 um, from a cell
+beside the table SRAM to the strip group east of it. The delay of a spare cell
+driving one ``NAND2x1`` input over such wires is given in the following table
+(scripts/spare_wire.tcl, LVT at SS, an input slew of 20 ps, and the flow's
+wire estimate of 0.032 kohm and 0.173 fF per um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Driver and wire
+     - Cell (ps)
+     - Wire (ps)
+     - Together (ps)
+   * - ``INVx1``, no wire
+     - 13.4
+     - 0
+     - 13.4
+   * - ``INVx1``, 8.7 um, median distance
+     - 21.6
+     - 0.5
+     - 22.1
+   * - ``INVx1``, 16.7 um, 99% of cells
+     - 28.6
+     - 1.3
+     - 29.9
+   * - ``INVx1``, 23.2 um, longest distance
+     - 34.4
+     - 2.2
+     - 36.6
+   * - ``BUFx4``, 40 um, one repeater stage
+     - 41.4
+     - 5.7
+     - 47.1
+
+9.1.2 Utilization
+~~~~~~~~~~~~~~~~~
+
+The routed block of release 1.0 uses 55.90% of the 36,774 um2 core. The spare
+cells add 139.5 um2, or 0.38 points, so the same layout with spares would
+reach 56.28%, within the 55% to 57% band. The outline stays 245.376 x
+153.36 um, and the rebuilt layout is held to the band by
+scripts/utilization.tcl as before.
+
+9.1.3 Ties and protection
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every spare input is tied by a tie cell of its own group. The inputs of the
+NAND2, NAND4 and AOI22 cells go to the group's tie-high and all other inputs,
+including each flop's D, to its tie-low. Spare gate outputs are left open.
+
+The gates, tie cells and the two tie nets of each group are marked dont_touch
+in the database when they are made, so that repair neither resizes, buffers
+nor removes them, and the scan stage's removal of unloaded tie cells and
+buffers passes them by.
+
+The flops cannot be marked as early. A dont_touch flop stops the tree builder,
+and repair stops on a net with a dont_touch load, such as ``scan_en`` and the
+scan ports, which the spare flops share with the block. The flops therefore
+stay free until the end of the global-route stage, which is the last step that
+adds buffers, and are marked there. Until then each repair stage puts a spare
+flop that repair resized back to ``SDFHx1`` before the cells are legalized
+(restore_spare_flops). The threshold swaps on the routed block skip every cell
+marked dont_touch.
+
+9.1.4 Clock and scan
+~~~~~~~~~~~~~~~~~~~~
+
+A spare flop takes its clock from the clock port's own net before the tree is
+built, so the tree builder clusters it with the ungated registers near it and
+drives it from an ungated leaf. Its SE is on ``scan_en`` and its SI and QN
+join a chain when the chains are stitched, in the same serpentine order as the
+other ungated flops of its tile. A spare flop used by a fix keeps its clock
+pin and its place in the chain, so neither the tree nor the chain lengths
+change with the fix.
+
+The ``clk_core`` chains then hold 13,121 flops, 874 or 875 a chain, against
+869 or 870 in release 1.0. Chain 15 holds the 88 ``pclk`` flops and the 14
+spare ``pclk`` flops, 102 in all. Chain 15 stays shorter than the others
+because no chain crosses a clock domain.
+
+The 83 ``clk_core`` flops are 0.6% of its 13,038 registers. Each joins a leaf
+cluster of at most 16 sinks within 20 um, so a leaf gains at most one clock
+pin. The tree is built again with the rest of the layout. The routed block of
+release 1.0 has 342.4 ps of insertion delay and 60.4 ps of skew at SS, 7.6 ps
+and 19.6 ps below the limits. The spare layout is judged on its global route
+against the global route of r27 (the release 1.0 flow inputs), both measured
+by scripts/check_clocks.tcl with the clock wires estimated as the tree stage
+does. There r27 reads 345.0 ps of insertion delay, 47.6 ps of skew and 15.7 ps
+between the chain registers. A rise of the insertion delay by more than the
+7.6 ps of margin stops the run before detailed routing.
+
+9.1.5 What a metal fix can and cannot do
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The typical fixes fit into one group or two neighbouring ones, as the
+following table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Fix
+     - Spares used
+     - Where
+   * - Sticky status bit, set by a ``clk_core`` condition, cleared by reset,
+       read through the register read mux
+     - Flop, AOI22 with the tie-high for set and hold (D = not((QN and not
+       set) or clear)), INV for the set, NOR2 of the inverted select and QN
+       for the read, OAI22 with one side tied high as a NOR and the second
+       INV to join the existing read bit
+     - One strip group, within 23 um of the register file
+   * - Flag from a 28-bit compare with a constant at an engine's result,
+       registered
+     - Seven four-input gates over the 28 bits (NAND4 on bits compared with
+       1, NOR4 on bits compared with 0, either polarity being at hand since
+       the result register gives QN), and three gates to join the seven
+       partial results, about ten gates
+     - Two neighbouring band groups, 18.8 um apart, with eight four-input
+       gates, and the flop of one
+   * - Changed reset value of a register
+     - INV and NAND2 (or NOR2) in series on D with the synchronized reset,
+       about 44 ps at SS at the median distance
+     - Nearest group
+   * - Changed constant that reaches a pin as a net
+     - The group's tie-high or tie-low
+     - Nearest group
+   * - Changed constant that synthesis folded into logic
+     - One inverter (INVx1, or XNOR2 with one input tied) for each bit that
+       changes, about 22 ps each
+     - Nearest groups, two INV and one XNOR2 a group
+   * - Hold repair
+     - BUFx2 in series, about 20 ps at FF with its wire
+     - Nearest group
+   * - Setup repair by load split
+     - BUFx2 taking the far loads of a net
+     - Nearest group
+   * - Signal carried over more than about 40 um
+     - BUFx4 of the band groups, one every 40 um, 47 ps a stage at SS
+     - Band groups along the way
+
+A spare gate added in series costs at least 22 ps at SS at the median
+distance and 30 ps for 99% of cells, and the wire's detour comes on top. The
+setup endpoints of the routed block of r27 that have less than that left are
+given in the following table (scripts/setup_margins.tcl on sign-off's
+extraction at SS).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Endpoints in
+     - < 20 ps
+     - < 40 ps
+     - < 60 ps
+     - < 80 ps
+   * - Engine 0 datapath and search control
+     - 0
+     - 1
+     - 23
+     - 64
+   * - Engine 1 datapath and search control
+     - 0
+     - 3
+     - 11
+     - 45
+   * - Engine 2 datapath and search control
+     - 2
+     - 26
+     - 152
+     - 451
+   * - Loader (``occ_tvalid`` gating check)
+     - 1
+     - 1
+     - 1
+     - 1
+
+A fix through spares therefore cannot add a gate to the decision loop of an
+engine (stage D), whose worst path has +14.4 ps, nor to the 31 endpoints with
+less than 40 ps, nor to the loader's stream-valid gating path. Such a fix
+needs a base-layer release. Near the 187 endpoints under 60 ps a single spare
+gate fits only from a group within about 10 um, and a changed reset value,
+which takes two gates in series, does not fit at all. The spare flops are
+ungated, so a fix that needs a register with an enable builds it as a
+recirculating mux (AOI22 and INV) instead of a gated bank. A fix that needs
+more gates of one kind than two neighbouring groups hold, a new port or an
+SRAM change is not a metal fix either. A used spare flop is clocked from an
+ungated leaf while the banks near it are gated, so a path from it into a gated
+bank can need a spare buffer for hold.
