@@ -83,16 +83,17 @@ floorplan: synth
 scan-stitch: floorplan
 	$(call openroad_stage,scan_swap,pdn)
 	$(call openroad_stage,global_place,scan_swap $(OPTIONS))
-	$(call openroad_stage,scan_stitch,global_place)
+	$(call stage,spares,$(STAMPS)/global_place flow/spares.tcl flow/spare_grid.tcl $(FLOW_COMMON),$(call run_openroad,spares))
+	$(call openroad_stage,scan_stitch,spares flow/spare_grid.tcl)
 
 place: scan-stitch
-	$(call openroad_stage,repair,scan_stitch)
-	$(call openroad_stage,place,repair)
+	$(call openroad_stage,repair,scan_stitch flow/spare_grid.tcl)
+	$(call openroad_stage,place,repair flow/spare_grid.tcl)
 
 # Clock tree, routing, fill and GDS
 route: place
-	$(call openroad_stage,cts,place)
-	$(call openroad_stage,grt,cts)
+	$(call openroad_stage,cts,place flow/spare_grid.tcl)
+	$(call openroad_stage,grt,cts flow/spare_grid.tcl)
 	$(call openroad_stage,drt,grt,$(ROUTE_THREADS))
 
 # Repair on the extracted, routed block, with the changed nets routed again
@@ -149,7 +150,8 @@ check-flat: views
 # ------------------------------------------------------------------------------
 
 # The whole sign-off run on the finished layout, then the project's own checks
-# of what the command does not measure. Every check runs, and the target fails
+# of what the command does not measure, the floorplan and spare rules on the
+# finished layout among them. Every check runs, and the target fails
 # if any of them failed.
 FINAL := $(BUILD)/final.odb
 
@@ -159,6 +161,7 @@ signoff: views
 	SCRIPT_ARGS="$(FINAL)" $(OPENROAD) -log $(LOGS)/check_clocks.log scripts/check_clocks.tcl || status=1; \
 	SCRIPT_ARGS="$(FINAL) 55 57" $(OPENROAD) -log $(LOGS)/utilization.log scripts/utilization.tcl || status=1; \
 	SCRIPT_ARGS="$(FINAL)" $(OPENROAD) -log $(LOGS)/slvt_share.log scripts/slvt_share.tcl || status=1; \
+	CHECK_DB=$(FINAL) $(OPENROAD) -log $(LOGS)/check_floorplan_final.log flow/check_floorplan.tcl || status=1; \
 	tests/scan/run.sh $(FINAL) || status=1; \
 	tests/fourstate/run.sh || status=1; \
 	$(MAKE) check-models || status=1; \
@@ -179,9 +182,12 @@ check-constraints:
 	  CHECK_DB=$(PLACED) UCI_SD_MODE=$$mode $(OPENROAD) -log $(LOGS)/check_$$mode.log flow/check_constraints.tcl || exit 1; \
 	done
 
-# The same rules on a copy with one chain pin moved, which they must refuse
+# The same rules on copies with one chain pin moved, one spare group
+# removed, one spare output loaded and one spare input untied, which they
+# must refuse
 test-check-floorplan:
 	tests/check_floorplan_fault.sh $(PLACED)
+	tests/check_spares_fault.sh $(PLACED)
 
 # Sign-off of the sources (bench, mutants and coverage), and beside it the
 # flow through scan stitching with its own stops (names that match nothing,
@@ -199,6 +205,7 @@ ci-flow:
 	$(MAKE) $(CI_FLOW) check-constraints PLACED=build/ci/flow/scan_stitch.odb
 	signoff run signoff/uci_sd.toml --early build/ci/flow/scan_stitch.odb --out build/ci/early
 	$(MAKE) $(CI_FLOW) check-floorplan PLACED=build/ci/flow/scan_stitch.odb
+	$(MAKE) $(CI_FLOW) test-check-floorplan PLACED=build/ci/flow/scan_stitch.odb
 
 ci:
 	@mkdir -p build/ci

@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] spare_grid.tcl]
 
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
@@ -54,9 +55,11 @@ proc source_of {net} {
 # Utilization
 # ------------------------------------------------------------------------------
 
+# Fill and decap of a finished block do not count
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
   set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
@@ -281,6 +284,216 @@ set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*
 judge scan_chains [expr {![llength $broken] && [dict size $seen] == [llength $flops]}] \
   "[dict size $seen] of [llength $flops] flops on chains; broken chains: $broken"
 judge scan_balance [expr {$spread <= 1}] "chains 0 to 14: [lrange $core_lengths 0 end], chain 15: [lindex $lengths 15]"
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Groups by name, each cell with its kind: the master without its drive and
+# flavour, and a flop with its clock
+set placed_groups [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^(spare_\d+)_} [$inst getName] -> group]} continue
+  dict lappend placed_groups $group $inst
+}
+
+# Planned sites and contents. Every planned group must be there with its
+# cells by kind, and no other.
+set planned [dict create]
+foreach site [spare_sites $block $spare_pitch] {
+  lassign $site group region x y
+  set kinds [concat $spare_ties $spare_gates [list "$spare_flop clk_core"]]
+  if {$region eq "strip"} {
+    lappend kinds "$spare_flop pclk"
+  } elseif {$region eq "band"} {
+    lappend kinds {*}$spare_band_gates
+  }
+  dict set planned $group [list $region $x $y [lsort $kinds]]
+}
+
+proc spare_kind {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*)_ASAP7_75t_(\w+)$} $master -> kind flavour]} {
+    return $master
+  }
+  if {[regexp {_flop_(\w+)$} [$inst getName] -> clock]} {
+    return "$kind $clock"
+  }
+  return $kind
+}
+
+set missing {}
+set wrong_kinds {}
+set flavours {}
+dict for {group entry} $planned {
+  if {![dict exists $placed_groups $group]} {
+    lappend missing $group
+    continue
+  }
+  set kinds [lsort [lmap inst [dict get $placed_groups $group] {spare_kind $inst}]]
+  if {$kinds ne [lindex $entry 3]} {
+    lappend wrong_kinds $group
+  }
+  foreach inst [dict get $placed_groups $group] {
+    if {![string match *_ASAP7_75t_$spare_flavour [[$inst getMaster] getName]]} {
+      lappend flavours [$inst getName]
+    }
+  }
+}
+set extra [lmap group [dict keys $placed_groups] {expr {[dict exists $planned $group] ? [continue] : $group}}]
+set spare_count 0
+dict for {group members} $placed_groups {
+  incr spare_count [llength $members]
+}
+judge spare_groups [expr {[dict size $planned] && ![llength $missing] && ![llength $extra]}] \
+  "[dict size $placed_groups] of [dict size $planned] planned groups, $spare_count cells; missing: [lrange $missing 0 4], unplanned: [lrange $extra 0 4]"
+judge spare_kinds [expr {![llength $wrong_kinds] && ![llength $flavours]}] \
+  "groups with other kinds: [lrange $wrong_kinds 0 4], other flavours: [lrange $flavours 0 4]"
+
+# Each cell lies near its site and is fixed there: within one cell run of
+# the site across, and in the site's row or the rows next to it
+set astray {}
+set loose_cells {}
+dict for {group entry} $planned {
+  if {![dict exists $placed_groups $group]} continue
+  lassign $entry region x y
+  foreach inst [dict get $placed_groups $group] {
+    set box [$inst getBBox]
+    set cell_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set cell_y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {abs($cell_x - $x) > 5.0 || abs($cell_y - $y) > 0.6} {
+      lappend astray [$inst getName]
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      lappend loose_cells [$inst getName]
+    }
+  }
+}
+judge spare_grid [expr {![llength $astray] && ![llength $loose_cells]}] \
+  "pitch $spare_pitch um; cells off their site: [lrange $astray 0 4], not fixed: [lrange $loose_cells 0 4]"
+
+# Every input of a spare gate, and each spare flop's D, is on a tie cell of
+# its own group. A gate's output drives nothing.
+set untied {}
+set loaded {}
+dict for {group members} $placed_groups {
+  foreach inst $members {
+    set kind [spare_kind $inst]
+    if {[string match TIE* $kind]} continue
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && ($pin eq "D" || ![string match SDFH* $kind])} {
+        set tied 0
+        if {$net ne "NULL"} {
+          foreach other [$net getITerms] {
+            if {[$other isOutputSignal] && [string match ${group}_tie_* [[$other getInst] getName]]} {
+              set tied 1
+            }
+          }
+        }
+        if {!$tied} {
+          lappend untied [$inst getName]/$pin
+        }
+      }
+      if {[$iterm isOutputSignal] && ![string match SDFH* $kind] && $net ne "NULL"} {
+        if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+          lappend loaded [$inst getName]/$pin
+        }
+      }
+    }
+  }
+}
+judge spare_ties [expr {![llength $untied]}] "spare inputs not on a tie cell of their group: [llength $untied] [lrange $untied 0 4]"
+judge spare_outputs [expr {![llength $loaded]}] "spare gate outputs with a load: [llength $loaded] [lrange $loaded 0 4]"
+
+# A spare flop's output feeds only the chain: scan inputs and scan_out
+# ports, through buffers
+proc chain_only {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match SDFH* $master] && $pin eq "SI"} continue
+    if {[string match BUF* $master] && [chain_only [[$inst findITerm Y] getNet]]} continue
+    return 0
+  }
+  foreach bterm [$net getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The clock port of a flop, through buffers only, so a gated leaf gives none
+proc ungated_port {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Gates, ties and tie nets are dont_touch from the start. The flops are
+# marked at the end of the global-route stage, so a routed block holds them
+# marked too.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set off_chain {}
+set clocked {}
+set unprotected {}
+dict for {group members} $placed_groups {
+  foreach inst $members {
+    set kind [spare_kind $inst]
+    if {[string match SDFH* $kind]} {
+      set clock [lindex $kind 1]
+      if {![dict exists $seen $inst] || [[$inst findITerm QN] getNet] eq "NULL" || ![chain_only [[$inst findITerm QN] getNet]]} {
+        lappend off_chain [$inst getName]
+      }
+      if {[ungated_port [$inst findITerm CLK]] ne $clock} {
+        lappend clocked [$inst getName]
+      }
+      if {$routed && ![$inst isDoNotTouch]} {
+        lappend unprotected [$inst getName]
+      }
+    } else {
+      if {![$inst isDoNotTouch]} {
+        lappend unprotected [$inst getName]
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIE* $kind] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isDoNotTouch]} {
+          lappend unprotected [[$iterm getNet] getName]
+        }
+      }
+    }
+  }
+}
+judge spare_protection [expr {![llength $unprotected]}] \
+  "[expr {$routed ? "routed, flops included" : "before routing, flops free"}]; not dont_touch: [llength $unprotected] [lrange $unprotected 0 4]"
+judge spare_chains [expr {![llength $off_chain]}] "spare flops off a chain or loaded beyond it: [llength $off_chain] [lrange $off_chain 0 4]"
+judge spare_clocks [expr {![llength $clocked]}] "spare flops not on an ungated leaf of their clock: [llength $clocked] [lrange $clocked 0 4]"
 
 if {$failures} {
   puts "Floorplan check: $failures failed"

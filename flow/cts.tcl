@@ -37,6 +37,7 @@ set_layers
 read_flow_sdc
 
 set block [ord::get_db_block]
+source [file join $flow_dir spare_grid.tcl]
 
 # ------------------------------------------------------------------------------
 # SRAM clock pins
@@ -88,6 +89,7 @@ set_wire_rc -clock -layer M5
 # alone cost 60 ps. Leaves are kept to 20 um.
 set clock_buffers [lmap size {8 12f 16f} {string cat BUFx $size _ASAP7_75t_ $clock_flavour}]
 repair_clock_inverters
+
 clock_tree_synthesis \
   -buf_list $clock_buffers \
   -root_buf BUFx24_ASAP7_75t_$clock_flavour \
@@ -688,6 +690,7 @@ report_tns
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10
+restore_spare_flops
 detailed_placement
 check_placement -verbose
 

@@ -78,7 +78,7 @@ report_tns
 # left 1,311 spacing violations on M1 and M2 after two iterations of 23 min
 # and then stopped on a pin without access point (r14), so slew and hold are
 # repaired at global route. SLVT is taken only by the few cells that LVT
-# leaves short.
+# leaves short. Spare cells are marked dont_touch and keep their flavour.
 set setup_margin 5.0
 set hold_margin  2.0
 set faster {R L L SL}
@@ -115,6 +115,7 @@ for {set round 0} {$round < 200} {incr round} {
     if {[get_property $pin direction] ne "output"} continue
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     set master [[$inst getMaster] getName]
+    if {[$inst isDoNotTouch]} continue
     if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base flavour]} continue
     if {[regexp {^(SDF|DFF|ICG)} $master]} continue
     set target [[ord::get_db] findMaster $base[dict get $faster $flavour]]
@@ -167,6 +168,7 @@ for {set round 0} {$round < 10} {incr round} {
     set cell [get_cells $name]
     set inst [sta::sta_to_db_inst $cell]
     set master [[$inst getMaster] getName]
+    if {[$inst isDoNotTouch]} continue
     if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base flavour]} continue
     if {[string match ICG* $master]} continue
     set target [[ord::get_db] findMaster $base[dict get $faster $flavour]]
@@ -221,6 +223,7 @@ for {set round 0} {$round < 400} {incr round} {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     if {[dict exists $tried $name]} continue
+    if {[$inst isDoNotTouch]} continue
     if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> base flavour]} continue
     if {[string match ICG* $master]} continue
     set target [[ord::get_db] findMaster $base[dict get $slower $flavour]]

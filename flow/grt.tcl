@@ -31,6 +31,7 @@ define_scene slow -mode [sta::cmd_mode] -liberty $slow_libraries
 define_scene fast -mode [sta::cmd_mode] -liberty $fast_libraries
 
 read_db $build_dir/cts.odb
+source [file join $flow_dir spare_grid.tcl]
 set_layers
 set_dont_use [get_lib_cells */*_ASAP7_75t_$clock_flavour]
 
@@ -120,6 +121,7 @@ foreach scan_input $scan_inputs {
   lassign $scan_input port reference
   set_input_delay {*}$reference -min 0 $port
 }
+restore_spare_flops
 # In r16 one repair buffer found no free site within the legalizer's default
 # reach of 500 sites and 100 rows, about 27 um, so the reach is 60 um.
 global_route -start_incremental
@@ -150,5 +152,13 @@ report_tns
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_design_area
+
+# No later step adds buffers, so the spare flops are now held like the other
+# spares
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_*_flop_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 
 write_db $build_dir/grt.odb

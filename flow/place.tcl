@@ -12,6 +12,8 @@ optimize_mirroring
 # Legalizing stretches a few buffered nets past the slew limit
 estimate_parasitics -placement
 repair_design
+source [file join $flow_dir spare_grid.tcl]
+restore_spare_flops
 global_connect
 detailed_placement -incremental
 check_placement -verbose

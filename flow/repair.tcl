@@ -14,6 +14,9 @@ buffer_ports -inputs -outputs
 repair_design
 repair_timing -setup -repair_tns 100
 
+source [file join $flow_dir spare_grid.tcl]
+restore_spare_flops
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

@@ -3,7 +3,7 @@
 # Sixteen scan chains stitched by clock branch
 # ------------------------------------------------------------------------------
 
-set stage_input global_place
+set stage_input spares
 source [file join [file dirname [info script]] open.tcl]
 
 set block [ord::get_db_block]
@@ -234,13 +234,15 @@ foreach flops $ordered {
 
 # Remove the constant drivers that scan_out had, a tie cell and the buffers
 # that synthesis put after it. Each pass drops the tie cells and buffers whose
-# output drives nothing, and the next pass finds what fed them.
+# output drives nothing, and the next pass finds what fed them. Spare cells
+# are marked dont_touch and stay.
 set removed 1
 while {$removed} {
   set removed 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![string match TIE* $master] && ![string match BUF* $master]} continue
+    if {[$inst isDoNotTouch]} continue
     foreach iterm [$inst getITerms] {
       if {![$iterm isOutputSignal]} continue
       set net [$iterm getNet]
