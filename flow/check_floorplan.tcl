@@ -222,8 +222,11 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > 7} {
       lappend signal_wires [$net getName]
       break
     }

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ------------------------------------------------------------------------------
 # check_floorplan_fault.sh
-# Floorplan check refuses a database with one pin moved
+# Floorplan check refuses a moved pin and an M8 wire
 # ------------------------------------------------------------------------------
 
 set -euo pipefail
@@ -34,3 +34,31 @@ if ! grep -q "^FAIL   chain_offsets" "$work/check.log"; then
 fi
 grep "^FAIL" "$work/check.log"
 echo "PASS: the floorplan check refuses the moved pin"
+
+# A signal wire on M8, which the grid keeps for its straps. The placed
+# database has no other wires, and the routed one has none above M7.
+cat > "$work/high_wire.tcl" <<TCL
+read_db $placed
+set block [ord::get_db_block]
+set wire [odb::dbWire_create [odb::dbNet_create \$block probe_above_m7]]
+set encoder [odb::dbWireEncoder]
+\$encoder begin \$wire
+\$encoder newPath [[[ord::get_db] getTech] findLayer M8] ROUTED
+\$encoder addPoint 20000 20000
+\$encoder addPoint 40000 20000
+\$encoder end
+write_db $work/high_wire.odb
+TCL
+openroad -exit -no_init "$work/high_wire.tcl" > "$work/high_wire.log" 2>&1
+
+if CHECK_DB="$work/high_wire.odb" openroad -exit -no_init flow/check_floorplan.tcl > "$work/check_wire.log" 2>&1; then
+  echo "FAIL: the floorplan check passed a database with a signal wire on M8"
+  exit 1
+fi
+if ! grep -q "^FAIL   signal_wires" "$work/check_wire.log"; then
+  echo "FAIL: the floorplan check failed, but not on the signal wires"
+  cat "$work/check_wire.log"
+  exit 1
+fi
+grep "^FAIL" "$work/check_wire.log"
+echo "PASS: the floorplan check refuses the signal wire on M8"
