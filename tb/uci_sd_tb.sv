@@ -701,7 +701,7 @@ module uci_sd_tb;
     pass_gap.push_back(gap);
   endfunction
 
-  always @(negedge clk_core) begin
+  task automatic drive_passing();
     if (pass_take) begin
       logic [63:0] word;
       word = pass_queue.pop_front();
@@ -728,7 +728,7 @@ module uci_sd_tb;
       chain_in_data = {$urandom, $urandom};
     end
     pass_take = chain_in_valid && chain_in_ready;
-  end
+  endtask
 
   // ===========================================================================
   // Result chain output monitor
@@ -831,7 +831,7 @@ module uci_sd_tb;
     end
   endtask
 
-  always @(negedge clk_core) begin
+  task automatic watch_chain_out();
     if (drop_pending && edges_since_fall >= 3) begin
       drop_pending = 1'b0;
       drop_in_flight();
@@ -878,6 +878,15 @@ module uci_sd_tb;
     out_last_ready  = chain_out_ready;
     out_last_data   = chain_out_data;
     out_last_resets = core_resets;
+  endtask
+
+  // A passing word leaves chain_out one cycle after chain_in took it, so
+  // the monitor meets it on the same falling edge on which the driver books
+  // it. One process runs both in that order, because the order of two
+  // processes on one edge is the simulator's choice.
+  always @(negedge clk_core) begin
+    drive_passing();
+    watch_chain_out();
   end
 
   // ===========================================================================
