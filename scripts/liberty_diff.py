@@ -488,6 +488,19 @@ def report(old, new, top):
             print("  ... and %d more" % (len(changed) - top))
     print("")
 
+    # Changes by bus and timing type
+    buses = {}
+    for arc, result in results:
+        key = (re.sub(r"\[\d+\]$", "", arc.pin), arc.related, arc.condition())
+        buses.setdefault(key, []).append(result["change"])
+    print("Arc changes by bus and timing type, NEW minus OLD in %s: %d groups" % (unit, len(buses)))
+    if buses:
+        rows = [("bus", "related pin", "timing type", "arcs", "least", "most")]
+        for (bus, related, condition), changes in sorted(buses.items()):
+            rows.append((bus, related, condition, str(len(changes)), number(min(changes), True), number(max(changes), True)))
+        print_columns(rows, (3, 4, 5))
+    print("")
+
     # Summary line
     over = sum(1 for entry in changed if abs(entry[1]["change"]) > THRESHOLD)
     if changed:
