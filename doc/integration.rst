@@ -10,12 +10,14 @@ are placed in a column beside the PUSCH demapper, abutted north to south, and
 pass their results up a shared result chain (specification, section 1). The
 macro has one supply pair (VDD, VSS) and two asynchronous clocks.
 
-The outline, pin, grid, obstruction and scan figures of this document were
-read from the databases of r21, a build of the current outline. Its power grid
-database holds the pins placed at floorplan together with the supply pins, and
-its scan-stitched database holds the chains. The routed figures come from the
-routed block of r21 and its sign-off run r23, and from r25, the release build
-of commit 3fcc702, whose layout is that of r21 exactly.
+This document describes release 1.1, whose layout carries spare cells for
+metal-only fixes (specification, section 9.1). Its routed, clock, drop,
+scan-chain and model figures come from r28, the release build of 1.1. The
+outline, pin, grid and obstruction figures were read from the databases of
+r21, a build of the current outline, and r28 has the same pins, grid and
+abstract. The power grid database holds the pins placed at floorplan
+together with the supply pins. Section 12 gives what changed for an
+integrator since release 1.0.1.
 
 2. Views
 ========
@@ -223,8 +225,8 @@ straps keep their offsets from the south edge of each copy, and the die height
 is not a whole number of their pitch. The top strap of a net in one copy and
 the bottom strap of that net in the copy above therefore lie 12.96 um apart.
 
-The static IR drop of the routed macro is 0.94% on VDD (6.6 mV) and 1.24% on
-VSS (8.6 mV) at TT, with 42.8 mW from the bench's workload (r25). The limit is
+The static IR drop of the routed macro is 0.81% on VDD (5.7 mV) and 1.23% on
+VSS (8.6 mV) at TT, with 43.5 mW from the bench's workload (r28). The limit is
 3% per rail. These figures start at the M9 supply pins, fed over their whole
 length, and the top level's own drop to the pins adds to them, so the 3% is
 shared between the macro and the chip.
@@ -272,7 +274,7 @@ period of 1017.25 ps and ``pclk`` of 10 ns. In ``shift`` mode (``scan_en`` at
 uncertainty 10 ps in both modes.
 
 The ``clk_core`` tree figures of the following table are the routed,
-extracted ones of r21 at SS, measured by ``scripts/check_clocks.tcl``.
+extracted ones of r28 at SS, measured by ``scripts/check_clocks.tcl``.
 
 .. list-table::
    :header-rows: 1
@@ -280,16 +282,16 @@ extracted ones of r21 at SS, measured by ``scripts/check_clocks.tcl``.
 
    * - Figure at SS
      - Limit
-     - Routed (r21)
+     - Routed (r28)
    * - Latest register arrival
      - 350 ps
-     - 342.4 ps
+     - 329.1 ps
    * - Skew over the registers
      - 80 ps
-     - 60.4 ps
+     - 48.2 ps
    * - North and south chain registers
      - 20 ps
-     - 17.7 ps
+     - 11.4 ps
 
 The models count their arcs from the ``clk_core`` pin, so the macro's tree
 delay is inside them. The top level balances its tree to the latency the views
@@ -301,7 +303,7 @@ also carry the model writer's minimum and maximum clock tree path arcs, which
 ``flow/views.tcl`` leaves as written.
 
 The chip's tree balances to the mean register arrival of each clock, which
-sign-off reports at each corner as given in the following table (r23).
+sign-off reports at each corner as given in the following table (r28).
 
 .. list-table::
    :header-rows: 1
@@ -312,13 +314,13 @@ sign-off reports at each corner as given in the following table (r23).
      - TT
      - FF
    * - ``clk_core``
-     - 308.5 ps
-     - 249.0 ps
-     - 218.8 ps
+     - 306.8 ps
+     - 247.5 ps
+     - 217.5 ps
    * - ``pclk``
-     - 142.5 ps
-     - 111.6 ps
-     - 95.5 ps
+     - 139.8 ps
+     - 109.9 ps
+     - 94.4 ps
 
 8. Port timing
 ==============
@@ -365,8 +367,9 @@ copies the chain budget is covered by the two-copy check of section 10.
 Each copy has 16 scan chains with their own ports, ``scan_in[15:0]`` and
 ``scan_out[15:0]``, and one ``scan_en``, all on the west edge among the clock
 and reset pins above the table SRAM (table of section 4). Chains 0 to 14 hold
-the ``clk_core`` flops and chain 15 the ``pclk`` flops. Their lengths, read
-from the scan-stitched database of r21, are given in the following table.
+the ``clk_core`` flops and chain 15 the ``pclk`` flops, each with the spare
+flops of its clock. Their lengths, read from the routed database of r28, are
+given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -376,20 +379,21 @@ from the scan-stitched database of r21, are given in the following table.
      - Clock
      - Flops
      - ``scan_out``
-   * - 0 to 3, 5 to 8, 10 to 13
+   * - 1, 2, 4 to 6, 8 to 10, 12 to 14
      - ``clk_core``
-     - 869 each
+     - 875 each
      - Inverted
-   * - 4, 9, 14
+   * - 0, 3, 7, 11
      - ``clk_core``
-     - 870 each
+     - 874 each
      - Not inverted
    * - 15
      - ``pclk``
-     - 88
+     - 102
      - Not inverted
 
-Every one of the 13,126 scan flops of that database is on a chain. Each flop
+Every one of the 13,223 scan flops of that database is on a chain, the 97
+spare flops among them. Each flop
 passes its inverted output to the next scan input, so a chain of odd length
 delivers at ``scan_out`` the complement of the bit shifted in at ``scan_in``.
 
@@ -437,10 +441,10 @@ upstream copy. A test of the script may leave out the SPEF by setting
 ``FLAT_WITHOUT_SPEF=1``, and its report then says that the figures are not for
 sign-off.
 
-On the views of r25 the model, abutted and flat checks pass. The models differ
-from the block by at most 3.7 ps at SS, 2.3 ps at TT and 1.5 ps at FF. The
+On the views of r28 the model, abutted and flat checks pass. The models differ
+from the block by at most 3.5 ps at SS, 2.2 ps at TT and 1.4 ps at FF. The
 following table compares the worst chain slack of the two copies timed with
-the models and timed flat (r25).
+the models and timed flat (r28).
 
 .. list-table::
    :header-rows: 1
@@ -453,43 +457,46 @@ the models and timed flat (r25).
      - Flat less models (ps)
    * - SS
      - setup
-     - 172.6
-     - 168.1
-     - -4.5
+     - 197.5
+     - 192.9
+     - -4.6
    * - SS
      - hold
-     - 151.4
-     - 156.9
+     - 149.5
+     - 155.0
      - +5.5
    * - TT
      - setup
-     - 411.4
+     - 430.5
      - not timed
      - –
    * - TT
      - hold
-     - 96.7
+     - 95.4
      - not timed
      - –
    * - FF
      - setup
-     - 542.3
-     - 540.1
+     - 560.9
+     - 558.7
      - -2.2
    * - FF
      - hold
-     - 62.8
-     - 65.1
+     - 62.1
+     - 64.4
      - +2.3
 
 The worst paths are the same in both views: setup from the downstream
 ``chain_in_ready`` register to the upstream output stage's clock gate, and hold
-from the upstream ``chain_out_data[15]`` register to the downstream skid
+from the upstream ``chain_out_data[6]`` register to the downstream skid
 register. The models are within 5.5 ps of flat timing, pessimistic on hold and
 optimistic on setup, and every chain slack is above 60 ps, so a chip that
 times the column with the models keeps a margin well above that difference.
-Flat timing also reports the worst paths inside the upstream copy, +14.4 ps of
-setup at SS and +5.5 ps of hold at FF, the block's own sign-off figures.
+Flat timing also reports the worst paths inside the upstream copy, +27.2 ps of
+setup at SS and +5.0 ps of hold at FF. The hold figure is the block's own
+sign-off figure. The block's worst setup path (+18.7 ps) starts at the
+``occ_tvalid`` port, which the flat pair does not constrain, and +27.2 ps is
+the block's worst path between registers.
 
 11. Limits of the views
 =======================
@@ -506,7 +513,102 @@ the following.
 * The abstract holds pins and obstructions only. A chip-level check of
   density or fill finds the macro's own shapes in ``final.gds``.
 
-12. Status
+12. Changes in release 1.1
+==========================
+
+Release 1.1 adds 83 groups of spare cells to the core, 1,092 cells in all,
+so that a later logic fix can be made in the metal layers (specification,
+section 9.1). The RTL, the constraints, the outline and the pins are those of
+1.0.1, and the layout was built again with the spares. For an integrator the
+following changes.
+
+* Pins, pin order, outline, supply pins and obstructions are unchanged. The
+  abstract of r28 equals that of 1.0.1 byte for byte, and the pin tables
+  written from r28's power grid database equal those of section 4.
+* The GDS is new, with the cells placed and routed again. The block has
+  68,160 cells, of which 1,092 are spare cells with their tie cells.
+* Every arc of the six timing models moved, by the amounts of the table
+  below. The pin capacitances moved by up to 1.6 fF (``scan_en``).
+* The tree's insertion delay and the mean register arrivals are lower
+  (section 7), and the scan chains are longer (section 9).
+* The workload's power is 43.5 mW, against 42.8 mW.
+
+The following table gives the least and the most change of the late models'
+arcs, new less old, for each group of ports (``scripts/liberty_diff.py``
+against the views of 1.0.1). The early models move by the same amounts
+within 2.5 ps. A negative change of a setup or hold figure or of a
+clock-to-output delay is a smaller value in 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports and arc
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``chain_in_data`` setup
+     - -32.9 to +43.5
+     - -28.5 to +28.6
+     - -25.4 to +22.3
+   * - ``chain_in_data`` hold
+     - -28.1 to +17.1
+     - -17.0 to +10.3
+     - -11.5 to +7.1
+   * - ``chain_in_valid`` setup, hold
+     - -43.8, +18.6
+     - -29.6, +12.2
+     - -22.1, +6.2
+   * - ``chain_out_ready`` setup, hold
+     - -10.2, -10.6
+     - -8.2, -7.1
+     - -6.9, -7.3
+   * - ``chain_out_data`` clock-to-output
+     - -16.9 to +2.0
+     - -10.5 to +1.5
+     - -6.8 to +1.4
+   * - ``chain_out_valid``, ``chain_in_ready`` clock-to-output
+     - -49.1, -14.1
+     - -31.9, -10.8
+     - -25.0, -11.5
+   * - ``occ_*`` inputs, setup
+     - -33.7 to +36.7
+     - -21.6 to +24.0
+     - -14.8 to +16.3
+   * - ``occ_*`` inputs, hold
+     - -29.7 to +30.4
+     - -19.1 to +19.3
+     - -13.6 to +13.3
+   * - ``occ_tready`` clock-to-output
+     - -14.6
+     - -12.5
+     - -12.1
+   * - ``apb_*`` inputs, setup
+     - -6.0 to +10.9
+     - -4.3 to -0.9
+     - -3.4 to -1.1
+   * - ``apb_*`` inputs, hold
+     - -11.3 to +5.9
+     - -6.6 to +4.4
+     - -6.5 to +3.5
+   * - ``apb_*`` outputs, clock-to-output
+     - -3.5 to +7.8
+     - -1.4 to +5.8
+     - -0.7 to +4.7
+   * - ``scan_out`` clock-to-output
+     - -34.8 to +54.5
+     - -23.0 to +32.0
+     - -17.7 to +23.3
+   * - ``clk_core`` maximum, minimum clock tree path
+     - -19.5, -10.8
+     - -20.0, -8.4
+     - -18.0, -6.7
+
+A top level that was balanced or closed on the views of 1.0.1 must be timed
+again with those of 1.1. Two abutted copies of 1.1 keep at least 62.1 ps of
+chain hold and 197.5 ps of chain setup on the models (section 10).
+
+13. Status
 ==========
 
 Release 1.0 is the layout of r25, ``make signoff`` in a clean clone of commit
@@ -520,3 +622,9 @@ is rebuilt from the same flow inputs. Nothing changes for an integrator. The
 pins, the outline and the views are those of 1.0, the committed abstract and
 models equal the ones that r27 built from commit 661a8da, and every layout
 and timing figure of r27 repeats r25's.
+
+Release 1.1 is the layout of r28, ``make signoff`` in a clean clone of commit
+bbd5f3e. Its sign-off run and the release run give SIGNOFF PASS, and the
+clock, floorplan and spare, scan, model, abutted and flat checks pass on it
+(runs/r28_spare_layout.rst). The committed abstract and models are those
+that r28 built.

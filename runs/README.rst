@@ -283,3 +283,12 @@ their rows are empty.
      - 0
      - 36,774
      - r27_release_1_0_1.rst, r27_worst_paths.rst
+   * - r28
+     - spare-cell layout from an empty build folder, whole ``make signoff`` of commit bbd5f3e and the release run (SIGNOFF PASS), release 1.1
+     - +18.7
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 36,774
+     - r28_spare_layout.rst
