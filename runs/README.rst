@@ -292,3 +292,12 @@ their rows are empty.
      - 0
      - 36,774
      - r28_spare_layout.rst
+   * - r29
+     - rebuild of release 1.0.1 from commit 661a8da in a clean clone, whole ``make signoff`` (SIGNOFF PASS, every figure equal to r27's)
+     - +14.4
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 36,774
+     - r29_release_1_0_1_rebuild.rst

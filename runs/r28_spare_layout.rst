@@ -279,8 +279,11 @@ In ``shift`` the worst ``clk_core`` setup paths at SS run to and from the
 scan ports with more than 6.5 ns to spare: ``port_data[84]`` of engine 2 to
 ``scan_out[9]`` at +6,570.4, the spare flop ``spare_46_flop_clk_core`` to
 ``scan_out[14]`` at +6,578.8, and three more up to +6,602.7. r27's shift
-setup paths were not recorded, and its build folder did not survive, so they
-are not compared.
+setup paths were not recorded, and its build folder did not survive. r29
+rebuilt the 1.0.1 layout from its commit and gives them: the worst is
+``scan_in[0]`` to ``u_regs/capped_count[26]`` at +6,584.2, so the worst
+shift setup path fell by 13.8 ps. The two lists are compared in
+runs/r29_release_1_0_1_rebuild.rst, section 3.
 
 The five worst ``clk_core`` hold paths at FF are the same in ``func`` and
 ``shift``, with the same slack, and are listed in the following table.
