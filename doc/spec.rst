@@ -698,7 +698,7 @@ following table gives.
        gates, and the flop of one
    * - Changed reset value of a register
      - INV and NAND2 (or NOR2) in series on D with the synchronized reset,
-       about 44 ps at SS at the median distance
+       about 51 ps at SS, the slower driver ahead included
      - Nearest group
    * - Changed constant that reaches a pin as a net
      - The group's tie-high or tie-low
@@ -708,7 +708,7 @@ following table gives.
        changes, about 22 ps each
      - Nearest groups, two INV and one XNOR2 a group
    * - Hold repair
-     - BUFx2 in series, about 20 ps at FF with its wire
+     - BUFx2 in series, about 13 ps at FF with its wire
      - Nearest group
    * - Setup repair by load split
      - BUFx2 taking the far loads of a net
@@ -716,6 +716,12 @@ following table gives.
    * - Signal carried over more than about 40 um
      - BUFx4 of the band groups, one every 40 um, 47 ps a stage at SS
      - Band groups along the way
+
+Three of these fixes were made on the finished layout of release 1.1 and
+routed (runs/r30): the hold buffer, the changed reset value and the result
+flag. The figures of the hold buffer and the reset value in the table are
+the routed ones. Each such fix routes the whole block again in detailed
+routing, about an hour, and changes no layer below M1.
 
 A spare gate added in series costs at least 22 ps at SS at the median
 distance and 30 ps for 99% of cells, and the wire's detour comes on top. The

@@ -301,3 +301,12 @@ their rows are empty.
      - 0
      - 36,774
      - r29_release_1_0_1_rebuild.rst
+   * - r30
+     - trial metal fix with 15 spare cells on a copy of r28's finished layout, detailed route and extraction (not signed off)
+     - +19.4
+     - 0
+     - +5.7
+     - –
+     - 0
+     - 36,774
+     - r30_spare_trial_fix.rst
