@@ -295,7 +295,8 @@ below. The plan was fixed for S1 to S4 before the layout was built.
      - The fix table gives one inverter for each changed bit of a folded
        constant and the two gates of a reset change, and the list of what
        cannot be done excludes reset changes at those endpoints.
-     - Section 9.1.5 against the endpoint table of scripts/setup_margins.tcl
+     - Section 9.1.5 against the endpoint table of scripts/setup_margins.tcl,
+       and the reset change routed in runs/r30 (50.8 ps at SS)
    * - S5
      - Chain 15 holds 102 flops and the others 874 or 875, so each pattern
        shifts 48 cycles more than 16 equal chains would.
