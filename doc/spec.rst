@@ -725,9 +725,10 @@ routing, about an hour, and changes no layer below M1.
 
 A spare gate added in series costs at least 22 ps at SS at the median
 distance and 30 ps for 99% of cells, and the wire's detour comes on top. The
-setup endpoints of the routed block of r27 that have less than that left are
-given in the following table (scripts/setup_margins.tcl on sign-off's
-extraction at SS).
+setup endpoints of the routed block of release 1.1 (r28) that have less than
+that left are given in the following table (scripts/setup_margins.tcl on
+sign-off's extraction at SS). Release 1.0.1 (r27) had 31 endpoints below
+40 ps and 187 below 60 ps.
 
 .. list-table::
    :header-rows: 1
@@ -741,18 +742,18 @@ extraction at SS).
    * - Engine 0 datapath and search control
      - 0
      - 1
-     - 23
-     - 64
+     - 3
+     - 55
    * - Engine 1 datapath and search control
      - 0
      - 3
-     - 11
-     - 45
+     - 20
+     - 73
    * - Engine 2 datapath and search control
-     - 2
-     - 26
-     - 152
-     - 451
+     - 0
+     - 10
+     - 93
+     - 368
    * - Loader (``occ_tvalid`` gating check)
      - 1
      - 1
@@ -760,10 +761,10 @@ extraction at SS).
      - 1
 
 A fix through spares therefore cannot add a gate to the decision loop of an
-engine (stage D), whose worst path has +14.4 ps, nor to the 31 endpoints with
-less than 40 ps, nor to the loader's stream-valid gating path. Such a fix
-needs a base-layer release. Near the 187 endpoints under 60 ps a single spare
-gate fits only from a group within about 10 um, and a changed reset value,
+engine (stage D), whose worst path has +27.2 ps (engine 0), nor to any of the
+15 endpoints with less than 40 ps, the loader's stream-valid gating path
+among them. Such a fix needs a base-layer release. Near the 117 endpoints
+under 60 ps a single spare gate fits only from a group within about 10 um, and a changed reset value,
 which takes two gates in series, does not fit at all. The spare flops are
 ungated, so a fix that needs a register with an enable builds it as a
 recirculating mux (AOI22 and INV) instead of a gated bank. A fix that needs

@@ -381,5 +381,32 @@ of ``chain_in_valid``. The integration notes give the changes by bus.
 TT is timed with the models only, not flat, as in 1.0. The IR drop and power
 rest on the bench's workload at TT and on the SRAMs' assumed power, and
 every figure through an SRAM rests on its typical-only view. No spare cell
-was used in a trial fix, so the fix delays of the specification are
-estimates from ``scripts/spare_wire.tcl``, not routed results.
+was used in a trial fix in r28. r30 later made three of the plan's fixes on
+a copy of this layout and routed them, and the other fix delays of the
+specification remain estimates from ``scripts/spare_wire.tcl``.
+
+9. Setup margins for metal fixes
+================================
+
+The specification (section 9.1.5) names the endpoints where a spare gate
+cannot be added. Its table was first made on r27, and was made again on
+r28's finished database with sign-off's SS extraction
+(``scripts/setup_margins.tcl``, 1 min 39 s on 4 threads), since any metal
+fix of release 1.1 is made on this layout:
+
+.. code-block:: text
+
+   Endpoints with setup slack below      20 ps  40 ps  60 ps  80 ps
+   engine 0 u_row_datapath                   0      0      0      8
+   engine 0 u_search_ctrl                    0      1      3     47
+   engine 1 u_row_datapath                   0      0      0      5
+   engine 1 u_search_ctrl                    0      3     20     68
+   engine 2 u_row_datapath                   0      3     18     59
+   engine 2 u_search_ctrl                    0      7     75    309
+   u_loader                                  1      1      1      1
+   Endpoints within 80 ps: 497
+
+Against r27, the endpoints below 40 ps fell from 31 to 15 and those below
+60 ps from 187 to 117, in line with the 4.3 ps of setup gained. Below
+20 ps only the loader's stream-valid gating check remains, where r27 also had
+two endpoints of engine 2's decision loop.
