@@ -36,7 +36,7 @@ RTL_FILES   = $(sort $(wildcard $(RTL_DIR)/*.sv))
 FLOW_COMMON = flow/open.tcl flow/settings.tcl constraints/uci_sd.sdc
 OPENROAD    = openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: synth floorplan scan-stitch place route eco finish views release-views check-models check-flat signoff ci ci-sources ci-flow check-floorplan check-constraints test-check-floorplan clean
+.PHONY: eco1-src eco1-synth eco1-route eco1-views eco1-signoff eco1-check-floorplan eco1-ci-sources synth floorplan scan-stitch place route eco finish views release-views check-models check-flat signoff ci ci-sources ci-flow check-floorplan check-constraints test-check-floorplan clean
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -144,6 +144,63 @@ check-models: views
 # Two abutted copies of the routed netlist with their SPEF, at SS and FF
 check-flat: views
 	SCRIPT_ARGS="$(BUILD)" $(OPENROAD) -log $(LOGS)/check_flat.log scripts/check_flat.tcl
+
+# ------------------------------------------------------------------------------
+# Release 1.2: metal fix on the finished layout of release 1.1
+# ------------------------------------------------------------------------------
+
+# The RTL, model, bench and cases of release 1.1 are copied and patched
+# under build/eco1/src, and the cases are generated again from the patched
+# model. The bench faults of 1.1 and of the fix are written for the copy.
+ECO1        := build/eco1
+ECO1_SRC    := $(ECO1)/src
+ECO1_FLOW   := $(ECO1)/flow
+ECO1_INPUTS  = $(RTL_FILES) design.json $(wildcard model/*.py) tb/uci_sd_tb.sv $(sort $(wildcard tests/cases/*) $(wildcard tests/bench_faults/*.patch)) $(sort $(wildcard eco/*.patch) $(wildcard eco/faults/*.patch))
+
+eco1-src:
+	$(call stage,eco1_src,$(ECO1_INPUTS),\
+	  rm -rf $(ECO1_SRC) $(ECO1)/faults && mkdir -p $(ECO1_SRC) $(ECO1)/faults && \
+	  cp -r rtl model tb design.json $(ECO1_SRC)/ && mkdir -p $(ECO1_SRC)/tests && cp -r tests/cases $(ECO1_SRC)/tests/ && \
+	  for patch in $(sort $(wildcard eco/*.patch)); do patch -s -p1 -d $(ECO1_SRC) < $$patch || exit 1; done && \
+	  rm -f $(ECO1_SRC)/tests/cases/*.memh && python3 $(ECO1_SRC)/model/gen_cases.py > $(LOGS)/eco1_cases.log && \
+	  for patch in $(sort $(wildcard tests/bench_faults/*.patch)) $(sort $(wildcard eco/faults/*.patch)); do \
+	    sed -E 's#^(---|\+\+\+) (a|b)/#\1 \2/$(ECO1_SRC)/#' $$patch > $(ECO1)/faults/$$(basename $$patch); \
+	  done)
+
+# The patched RTL synthesized again, for equivalence with the fixed netlist
+eco1-synth: eco1-src
+	$(MAKE) BUILD=$(ECO1)/synth RTL_DIR=$(ECO1_SRC)/rtl synth
+
+# The fix on the finished database of release 1.1: spare cells connected,
+# the touched nets routed again, and the database, GDS, netlist and SPEF
+# written. No cell is added, moved or resized.
+eco1-route: finish
+	@mkdir -p $(ECO1_FLOW) $(LOGS)
+	$(call stage,eco1_edit,$(STAMPS)/finish eco/eco1.tcl eco/eco1_spares.txt $(FLOW_COMMON),\
+	  FLOW_BUILD=$(abspath $(ECO1_FLOW)) FLOW_SOURCE=$(abspath $(BUILD)) ECO_STEP=edit $(OPENROAD) -log $(LOGS)/eco1_edit.log eco/eco1.tcl > $(LOGS)/eco1_edit.out 2>&1 || { tail -5 $(LOGS)/eco1_edit.out; false; })
+	$(call stage,eco1_route,$(STAMPS)/eco1_edit eco/eco1.tcl $(FLOW_COMMON),\
+	  FLOW_BUILD=$(abspath $(ECO1_FLOW)) FLOW_SOURCE=$(abspath $(BUILD)) FLOW_THREADS=$(ROUTE_THREADS) ECO_STEP=route openroad -exit -no_init -threads $(ROUTE_THREADS) -log $(LOGS)/eco1_route.log eco/eco1.tcl > $(LOGS)/eco1_route.out 2>&1 || { tail -5 $(LOGS)/eco1_route.out; false; })
+
+# Hand-off views of the fixed layout, one session per corner as for 1.1
+eco1-views: eco1-route
+	$(call stage,eco1_views,$(STAMPS)/eco1_route flow/views.tcl flow/netlist.tcl flow/settings.tcl constraints/uci_sd.sdc,\
+	  pids=""; \
+	  for session in $(VIEW_CORNERS) shift; do \
+	    if [ $$session = shift ]; then corner=ss; mode=shift; else corner=$$session; mode=func; fi; \
+	    FLOW_BUILD=$(abspath $(ECO1_FLOW)) FLOW_THREADS=2 VIEW_CORNER=$$corner VIEW_MODE=$$mode openroad -exit -no_init -threads 2 -log $(LOGS)/eco1_views_$$session.log \
+	      flow/views.tcl > $(LOGS)/eco1_views_$$session.out 2>&1 & pids="$$pids $$!"; \
+	  done; \
+	  status=0; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	  [ $$status -eq 0 ])
+
+# Used spares against the plan's list, and every rule of release 1.1 on a
+# copy with the used spares returned to their ties
+eco1-check-floorplan:
+	CHECK_DB=$(ECO1_FLOW)/final.odb SPARE_LIST=eco/eco1_spares.txt $(OPENROAD) -log $(LOGS)/eco1_check_floorplan.log eco/check_spares.tcl
+
+eco1-ci-sources: eco1-src
+	signoff run signoff/uci_sd_eco1.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_eco1
 
 # ------------------------------------------------------------------------------
 # Sign-off

@@ -772,3 +772,229 @@ more gates of one kind than two neighbouring groups hold, a new port or an
 SRAM change is not a metal fix either. A used spare flop is clocked from an
 ungated leaf while the banks near it are gated, so a path from it into a gated
 bank can need a spare buffer for hold.
+
+9.2 Metal fix of release 1.2
+----------------------------
+
+Release 1.2 adds the ``no_leaf`` flag in result bit 47 and reads ``ID`` as
+0x53440101 (interface reference, sections 4 and 6). Both changes are made in
+the metal layers of release 1.1 with its spare cells. Cells, places, pins,
+outline and clock tree stay those of 1.1. The patch in ``eco/`` gives the same
+change in the RTL, the model and the bench, and ``eco/eco1.tcl`` makes it on
+the finished database of 1.1.
+
+9.2.1 Where the flag is formed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flag is formed at each engine's result register, as the AND of the 28
+metric bits, and replaces the engine's constant bit 47 at the input of the
+chain stage. It is not formed once at the chain stage's local select, for the
+following reasons.
+
+* The chain stage's select was synthesized for any value of bit 47 from each
+  source, and each engine drives its bit 47 through a buffer from a tie-low
+  cell. Moving that buffer's input from the tie net to the flag sets the bit
+  without a gate on the chain stage's own paths. A gate at the local select
+  would sit in the stage's input path after the round-robin select, where the
+  endpoints have 322 ps (``chain_out_data[47]``) and 412 ps (``skid_data[47]``)
+  at SS.
+* The wide gates are in the band groups, and the result registers of all three
+  engines sit in the band between x = 57 and 120 um and y = 49 and 64 um. The
+  west strip, where the chain stage sits, has no four-input gates, and a 29-bit
+  compare there would take about 27 two-input gates.
+* An engine never sends an error result, so its compare needs the metric bits
+  only. The loader's error results keep bit 47 at 0 through their own tie, as
+  the interface reference requires. A compare at the local select would also
+  need the error bit.
+
+The cost is three compares instead of one, 33 cells instead of about 12.
+
+9.2.2 Cells and connections
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each engine's compare takes two band groups, called A and B, and follows the
+routed trial flag of r30. Every result register drives an inverter from QN, so
+both polarities of each bit are at hand. Each metric bit goes to the nearer of
+the two groups, 16 bits to A and 12 to B, and within a group the lower bits go
+to the NAND4 gates on the true outputs and the others to the NOR4 gates on QN.
+The cells are connected as in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Cell
+     - Inputs
+     - Output drives
+   * - A and B ``nand4_8``, ``nand4_9``
+     - Four true metric bits each
+     - B ``nor4_11``, pins A to D
+   * - A ``nor4_10``, ``nor4_11``
+     - Four QN metric bits each
+     - A ``nand2_2``
+   * - B ``nor4_10``
+     - Four QN metric bits
+     - B ``nand2_2``, pin A
+   * - B ``nor4_11``
+     - The four NAND4 terms
+     - B ``nand2_2``, pin B
+   * - A and B ``nand2_2``
+     - Two high terms each
+     - ``nor2_3`` of the group nearer the buffer
+   * - ``nor2_3`` of that group
+     - The two NAND2 outputs
+     - Pin A of the engine's bit-47 buffer (the flag)
+
+The bit-47 buffer is the cell that drives the engine's ``result_data`` bit 47
+net, a ``BUFx2`` whose input is on a tie-low net in release 1.1. The script
+finds it as that net's driver and refuses any other kind.
+
+``ID`` bit 0 is the OR of the read data bit 0 and the decode of word address
+0. Release 1.1 reads ``reg_read_data[0]`` through an ``AND2`` of the bridge
+(``u_bridge/_791_``), and the register file already forms the OR of address
+bits 2 to 5 (``u_regs/_0778_``, an ``OR4``). Three cells of strip group 04
+give ``new = not((t or r) and not old)``, which is ``old`` or address 0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Cell
+     - Inputs
+     - Output drives
+   * - ``spare_04_nand2_2``
+     - QN of ``core_address[0]`` and ``core_address[1]`` (t = a0 or a1)
+     - ``spare_04_oai22_5`` A1
+   * - ``spare_04_inv_0``
+     - ``reg_read_data[0]``
+     - ``spare_04_oai22_5`` B1
+   * - ``spare_04_oai22_5``
+     - t, ``u_regs/_0778_`` (r), the inverted read bit, B2 on the tie-low
+     - ``u_bridge/_791_`` A, in place of ``reg_read_data[0]``
+
+The groups and their use are given in the following table. The positions are
+those of the NAND4 gates of each band group, and of the NAND2 of group 04.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 30 40
+
+   * - Group
+     - Place (um)
+     - Use
+     - Cells used
+   * - 15
+     - (63.8, 58.3)
+     - Engine 0, A
+     - 2 NAND4, 2 NOR4, NAND2
+   * - 14
+     - (45.0, 58.3)
+     - Engine 0, B
+     - 2 NAND4, 2 NOR4, NAND2, NOR2
+   * - 16
+     - (82.7, 58.3)
+     - Engine 1, A
+     - 2 NAND4, 2 NOR4, NAND2, NOR2
+   * - 17
+     - (101.5, 58.3)
+     - Engine 1, B
+     - 2 NAND4, 2 NOR4, NAND2
+   * - 26
+     - (63.8, 76.4)
+     - Engine 2, A
+     - 2 NAND4, 2 NOR4, NAND2, NOR2
+   * - 27
+     - (82.7, 76.4)
+     - Engine 2, B
+     - 2 NAND4, 2 NOR4, NAND2
+   * - 04
+     - (9.0, 67.5)
+     - ``ID`` bit 0
+     - INV, NAND2, OAI22
+
+The groups were chosen for the least wire over the three engines together,
+with the register places of release 1.1. The fix uses 36 spare cells and no
+spare flop. A group that gave its NOR2 keeps two INV, the AOI22, OAI22,
+XNOR2, BUFx2, BUFx4, its flop and both ties. A group that did not keeps the
+NOR2 as well. Group 04 keeps one INV, the NOR2, AOI22, XNOR2, BUFx2, both
+flops and both ties. The other 76 groups are untouched. Every used cell keeps
+its place, stays dont_touch, and an input that the fix does not use (B2 of the
+OAI22) stays on its tie.
+
+No spare flop is used. The flag follows the result register, which a core
+reset clears, so it reads 0 during and after a reset and nothing new has a
+reset of its own. In scan shift the result registers shift with their chains,
+and the flag changes with them but reaches only the chain stage's data
+inputs. Chains, their order and the spare flops on them are those of 1.1.
+
+9.2.3 Wires, timing and masks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The following table gives the new wires of each compare as Manhattan
+distances between cell places, before routing. A branch is the wire that a
+metric bit's net gains to reach its gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Compare
+     - Branches, sum and longest (um)
+     - A to B joins (um)
+     - NOR2 to buffer (um)
+   * - Engine 0
+     - 250 and 19
+     - 3 of 18.8
+     - 16.7
+   * - Engine 1
+     - 674 and 48
+     - 3 of 18.8
+     - 37.8
+   * - Engine 2
+     - 795 and 40
+     - 3 of 18.8
+     - 36.2
+   * - ``ID`` bit 0
+     - 50 and 27 (five inputs)
+     -
+     - 7.6
+
+The new paths and the margins that they are planned to leave are given in the
+following table. The release 1.1 slack is sign-off's at SS (r28), and the
+added delay comes from the routed trial of r30, 152 ps for the four gates of a
+compare and 12.9 ps for a buffer stage, with about 10 ps for each 20 um of
+branch or join.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Path
+     - Release 1.1
+     - Added
+     - Planned slack
+   * - Result register to ``chain_out_data[47]`` and ``skid_data[47]``, setup
+       at SS
+     - +473 to +558 ps (the same registers to bits 11 to 38)
+     - about 190 to 230 ps
+     - +240 ps or more
+   * - The same, hold at FF
+     - no path (bit 47 is tied)
+     - at least four gates and a buffer after the register
+     - above the +40 ps of the result bits' own hold paths
+   * - ``reg_read_data[0]`` to ``response_data[0]``, setup at SS
+     - +389 ps
+     - about 50 ps (INV, OAI22 and 15 um)
+     - about +330 ps
+   * - ``core_address[0]``, ``[1]`` to ``response_data[0]``, hold at FF
+     - +164 ps at the endpoint
+     - NAND2 and OAI22 on a short path
+     - above +60 ps
+
+No new path comes near the 40 ps rule of section 9.1.5, and none touches the
+decision loop or the 15 endpoints below 40 ps.
+
+The new nets are routed on M2 to M4, with M1 only where a wire reaches a pin,
+and every other net keeps its wires. The masks expected to change are
+therefore M1 to M4 and V1 to V3. V0, V4 to V9, M5 to M9 and every base layer
+must stay equal to those of release 1.1, which scripts/gds_layers.py compares.

@@ -1,0 +1,285 @@
+# ------------------------------------------------------------------------------
+# uci_sd_eco1.toml
+# Sign-off of release 1.2, the metal fix on release 1.1
+# ------------------------------------------------------------------------------
+
+include = "signoff/uci_sd.limits.toml"
+design  = "build/eco1/src/design.json"
+
+# The patched RTL synthesized again, and the fixed layout
+[files]
+synth = "build/eco1/synth/synth/uci_sd.v"
+odb   = "build/eco1/flow/final.odb"
+gds   = "build/eco1/flow/final.gds"
+
+# ------------------------------------------------------------------------------
+# Frozen layout
+# ------------------------------------------------------------------------------
+
+# The fix connects spare cells of release 1.1 in its metal layers only. The
+# layers above the new wires keep every shape of 1.1.
+[frozen]
+start  = "build/flow/final.odb"
+keep   = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+reason = "release 1.2 is a metal-only change on the finished database of release 1.1"
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# The kit ships an empty stub for this memory
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tests/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tests/models/fakeram7_256x32.sv"]
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/uci_sd.sdc"]
+vars = { UCI_SD_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/uci_sd.sdc"]
+vars = { UCI_SD_MODE = "shift" }
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted after synthesis; the ports stand in the RTL with the outputs tied low"
+
+# ------------------------------------------------------------------------------
+# Ports outside the specification's functional budgets
+# ------------------------------------------------------------------------------
+
+# In shift mode the functional ports keep their functional budgets
+[[timing.port]]
+name      = "occ_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.510]
+output_ns = [0.0, 0.510]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "chain_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "apb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+# Scan ports are timed in shift mode at 100 MHz; 3 ns leaves the tester's
+# side 7 ns of the period
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name   = "clk_core"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "pclk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "rst_core_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "presetn"
+driver = "BUFx2_ASAP7_75t_R"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "APB addresses are word addresses; the byte offset within a word is ignored"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_core_reset_sync.stage1"]
+reason = "core reset from outside, taken by the clk_core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_presetn_sync.stage1"]
+reason = "APB reset from outside, sampled in clk_core and held there until the pclk side has seen it"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["apb_reset_hold", "pclk_reset_done"]
+reason = "held APB reset into pclk, and its acknowledge back into clk_core"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_bridge.request"]
+gated_by = ["apb_reset_hold"]
+reason   = "request level of the four-phase APB handshake; the held APB reset clears the synchronizer"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_bridge.acknowledge"]
+gated_by = ["pclk_rst"]
+reason   = "acknowledge level of the four-phase APB handshake; the pclk reset clears the synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.hold_address", "u_bridge.hold_write", "u_bridge.hold_write_data"]
+reason = "held in pclk registers while the request is up, and taken in clk_core under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.response_data", "u_bridge.response_error"]
+reason = "held in clk_core registers while the acknowledge is up, and taken in pclk under the synchronized acknowledge"
+
+# ------------------------------------------------------------------------------
+# Bench faults
+# ------------------------------------------------------------------------------
+
+# Each concurrent-request check of the bench against a fault that it must
+# catch. They run at a release only, because every one builds the bench again.
+
+[[fault]]
+patch   = "build/eco1/faults/table_collision.patch"
+fails   = "bench:run/test=apb"
+release = true
+
+[[fault]]
+patch   = "build/eco1/faults/arbiter_fixed.patch"
+fails   = "bench:run/test=apb"
+release = true
+
+[[fault]]
+patch   = "build/eco1/faults/copy_cancel.patch"
+fails   = "bench:run/test=errors"
+release = true
+
+[[fault]]
+patch   = "build/eco1/faults/loader_merge.patch"
+fails   = "bench:run/test=errors"
+release = true
+
+[[fault]]
+patch   = "build/eco1/faults/local_merge.patch"
+fails   = "bench:run/test=errors"
+release = true
+
+[[fault]]
+patch   = "build/eco1/faults/cap_torn.patch"
+fails   = "bench:run/test=capped"
+release = true
+
+[[fault]]
+patch   = "build/eco1/faults/radius_model.patch"
+fails   = "bench:run/test=special"
+release = true
+
+[[fault]]
+patch   = "build/eco1/faults/cap_live.patch"
+fails   = "bench:run/test=capped"
+release = true
+
+[[fault]]
+patch   = "build/eco1/faults/radius_live.patch"
+fails   = "bench:run/test=special"
+release = true
+
+[[fault]]
+patch   = "build/eco1/faults/counter_lost.patch"
+fails   = "bench:run/test=apb"
+release = true
+
+[[fault]]
+patch   = "build/eco1/faults/reset_overlap.patch"
+fails   = "bench:run/test=reset_apb"
+release = true
+
+[[fault]]
+patch   = "build/eco1/faults/held_search.patch"
+fails   = "bench:run/test=chain"
+release = true
+
+[[fault]]
+patch   = "build/eco1/faults/load_order.patch"
+fails   = "bench:run/test=workload"
+release = true
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# The abstract and timing models of release 1.2, copied by make eco1-release-views
+[[rebuilt]]
+committed = "eco/views/uci_sd.lef"
+built     = "build/eco1/flow/uci_sd.lef"
+
+[[rebuilt]]
+committed = "eco/views/uci_sd_ss.lib"
+built     = "build/eco1/flow/uci_sd_ss.lib"
+
+[[rebuilt]]
+committed = "eco/views/uci_sd_ss_early.lib"
+built     = "build/eco1/flow/uci_sd_ss_early.lib"
+
+[[rebuilt]]
+committed = "eco/views/uci_sd_tt.lib"
+built     = "build/eco1/flow/uci_sd_tt.lib"
+
+[[rebuilt]]
+committed = "eco/views/uci_sd_tt_early.lib"
+built     = "build/eco1/flow/uci_sd_tt_early.lib"
+
+[[rebuilt]]
+committed = "eco/views/uci_sd_ff.lib"
+built     = "build/eco1/flow/uci_sd_ff.lib"
+
+[[rebuilt]]
+committed = "eco/views/uci_sd_ff_early.lib"
+built     = "build/eco1/flow/uci_sd_ff_early.lib"
