@@ -36,7 +36,7 @@ RTL_FILES   = $(sort $(wildcard $(RTL_DIR)/*.sv))
 FLOW_COMMON = flow/open.tcl flow/settings.tcl constraints/uci_sd.sdc
 OPENROAD    = openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: eco1-src eco1-synth eco1-route eco1-views eco1-signoff eco1-check-floorplan eco1-ci-sources synth floorplan scan-stitch place route eco finish views release-views check-models check-flat signoff ci ci-sources ci-flow check-floorplan check-constraints test-check-floorplan clean
+.PHONY: eco1-src eco1-synth eco1-route eco1-views eco1-release-views eco1-signoff eco1-check-floorplan eco1-test-check-spares eco1-ci-sources synth floorplan scan-stitch place route eco finish views release-views check-models check-flat signoff ci ci-sources ci-flow check-floorplan check-constraints test-check-floorplan clean
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -199,6 +199,38 @@ eco1-views: eco1-route
 eco1-check-floorplan:
 	CHECK_DB=$(ECO1_FLOW)/final.odb SPARE_LIST=eco/eco1_spares.txt $(OPENROAD) -log $(LOGS)/eco1_check_floorplan.log eco/check_spares.tcl
 
+# The same check on copies with an unlisted spare in use, a listed output
+# with one more load, and a list short of one spare, which it must refuse
+eco1-test-check-spares:
+	eco/check_spares_fault.sh $(ECO1_FLOW)/final.odb
+
+# The abstract and timing models of release 1.2, kept in eco/views
+eco1-release-views: eco1-views
+	@mkdir -p eco/views
+	for file in $(RELEASE_VIEWS); do cp $(ECO1_FLOW)/$$file eco/views/$$file; done
+
+# Sign-off of release 1.2, then the project's checks on its layout: clocks,
+# utilization, SLVT share, spares, scan shift, the four-state run of the
+# patched RTL, the models, the two-copy checks and the base layers against
+# release 1.1. Every check runs, and the target fails if any of them failed.
+eco1-signoff: eco1-synth eco1-views
+	@status=0; \
+	signoff run signoff/uci_sd_eco1.toml || status=1; \
+	SCRIPT_ARGS="$(ECO1_FLOW)/final.odb" $(OPENROAD) -log $(LOGS)/eco1_check_clocks.log scripts/check_clocks.tcl || status=1; \
+	SCRIPT_ARGS="$(ECO1_FLOW)/final.odb 55 57" $(OPENROAD) -log $(LOGS)/eco1_utilization.log scripts/utilization.tcl || status=1; \
+	SCRIPT_ARGS="$(ECO1_FLOW)/final.odb" $(OPENROAD) -log $(LOGS)/eco1_slvt_share.log scripts/slvt_share.tcl || status=1; \
+	$(MAKE) eco1-check-floorplan || status=1; \
+	$(MAKE) eco1-test-check-spares || status=1; \
+	tests/scan/run.sh $(ECO1_FLOW)/final.odb $(ECO1)/scan || status=1; \
+	FOURSTATE_RTL=$(ECO1_SRC)/rtl FOURSTATE_OUT=$(abspath $(ECO1))/fourstate tests/fourstate/run.sh || status=1; \
+	for corner in $(VIEW_CORNERS); do \
+	  SCRIPT_ARGS="$(ECO1_FLOW) $$corner" $(OPENROAD) -log $(LOGS)/eco1_check_models_$$corner.log scripts/check_models.tcl || status=1; \
+	done; \
+	SCRIPT_ARGS="$(ECO1_FLOW)" $(OPENROAD) -log $(LOGS)/eco1_check_abutted.log scripts/check_abutted.tcl || status=1; \
+	SCRIPT_ARGS="$(ECO1_FLOW)" $(OPENROAD) -log $(LOGS)/eco1_check_flat.log scripts/check_flat.tcl || status=1; \
+	python3 scripts/gds_layers.py $(BUILD)/final.gds $(ECO1_FLOW)/final.gds || status=1; \
+	exit $$status
+
 eco1-ci-sources: eco1-src
 	signoff run signoff/uci_sd_eco1.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_eco1
 
@@ -222,6 +254,7 @@ signoff: views
 	tests/scan/run.sh $(FINAL) || status=1; \
 	tests/fourstate/run.sh || status=1; \
 	$(MAKE) check-models || status=1; \
+	$(MAKE) eco1-signoff || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -249,7 +282,8 @@ test-check-floorplan:
 # Sign-off of the sources (bench, mutants and coverage), and beside it the
 # flow through scan stitching with its own stops (names that match nothing,
 # unconstrained endpoints, macros, supplies), the early sign-off of that
-# database and the floorplan rules. The two halves share no files, so they
+# database and the floorplan rules. The sources of release 1.2, patched in
+# build/eco1, are signed off the same way. The parts share no files, so they
 # run side by side. CI builds in its own folder and places without timing
 # weights to keep within its time.
 CI_FLOW := BUILD=build/ci/flow PLACE_TIMING=0
@@ -268,9 +302,11 @@ ci:
 	@mkdir -p build/ci
 	@status=0; \
 	$(MAKE) ci-sources > build/ci/sources.log 2>&1 & sources=$$!; \
+	$(MAKE) eco1-ci-sources > build/ci/sources_eco1.log 2>&1 & sources_eco1=$$!; \
 	$(MAKE) ci-flow || status=1; \
 	wait $$sources || status=1; \
-	cat build/ci/sources.log; \
+	wait $$sources_eco1 || status=1; \
+	cat build/ci/sources.log build/ci/sources_eco1.log; \
 	exit $$status
 
 clean:

@@ -306,7 +306,56 @@ below. The plan was fixed for S1 to S4 before the layout was built.
      - Floorplan check (chain balance of chains 0 to 14) and the scan shift
        simulation of runs/r28
 
-5. Rejected finding
+5. Findings on the metal fix of release 1.2
+===========================================
+
+The plan of the metal fix (specification, section 9.2) was reviewed before
+the fix script was written, by reading it with the requirements, the
+floorplan and spare sections of the specification and interface sections 4
+and 6, and working the change through cases: searches with no leaf, capped and
+not, an error result, passing words with bit 47 set and clear, a passing and
+a local result in one cycle, a core reset before a chain transfer, ``ID``
+reads at and after each reset, scan shift, and the slowest and fastest new
+paths. The gate logic, the spare counts and every case but the timing gave no
+fault. Two findings were made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The routed trial of r30 reworked the whole block in detailed routing,
+       yet the plan expected every other net to keep its wires and the masks
+       above M4 to stay equal. A whole-block route keeps neither the upper
+       masks nor the timing of the endpoints under 40 ps.
+     - medium
+     - The fix is routed incrementally: only the touched nets lose their wires,
+       each gets a guide on M1 to M4, and the router's first passes route only
+       nets without wires. The masks are judged by scripts/gds_layers.py
+       against release 1.1, and the whole block is timed again by sign-off.
+     - The routing and mask sections of the run record of release 1.2, and
+       sign-off of signoff/uci_sd_eco1.toml at SS and FF
+   * - E2
+     - The planned setup slack used 0.5 ps per um of wire, where the spare
+       table of section 9.1.1 gives about 1.0 ps per um for an INVx1 at SS, and
+       weaker gates drive the joins. Engine 1's worst path then adds about
+       288 ps, not 230 ps, for +185 ps. The shortest new hold path has three
+       gates and the buffer, not four, and the bit-47 nets had no timing in
+       release 1.1.
+     - low
+     - The budget uses 1.0 ps per um and gives +185 ps for the worst path, the
+       hold row counts three gates, and the bit-47 nets are given with their
+       lengths. The ``ID`` row names the register-space term of the answer mux
+       that keeps a table read at 0x400 from taking the new term.
+     - The new-path table of the run record of release 1.2, at SS and FF from
+       sign-off's extraction
+
+6. Rejected finding
 ===================
 
 Binding utilization and skew to the sign-off tool's own figures was considered

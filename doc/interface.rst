@@ -11,6 +11,10 @@ The chain passes through every copy of the macro in a column. An APB3 port on
 ``pclk`` gives access to the configuration registers, the counters and the
 generator table. All core logic runs on ``clk_core``.
 
+This reference describes release 1.2. Release 1.1 differs in two points only:
+result bit 47 reads 0 in every result the macro forms, and ``ID`` reads
+0x53440100. Both releases pass bit 47 of a passing word unchanged.
+
 2. Ports
 ========
 
@@ -217,8 +221,9 @@ the following table.
      - tag
      - ``occ_tuser[15:0]`` of the occasion's first beat
    * - 47
-     - reserved
-     - 0
+     - no_leaf
+     - 1 when error is 0 and the metric is 0xFFFFFFF, that is, the search
+       found no leaf inside the radius, capped or not; 0 otherwise
    * - 46:45
      - engine
      - Index of the engine that searched the occasion, 0 for an error result
@@ -238,8 +243,10 @@ the following table.
      - bits
      - Decoded bits, bit k fixed at search level k; bits K to 10 are 0
 
-An error result carries metric 0xFFFFFFF, bits 0, cap 0 and engine 0. A
-search that found no leaf carries bits 0 and metric 0xFFFFFFF with error 0.
+An error result carries metric 0xFFFFFFF, bits 0, cap 0, engine 0 and
+no_leaf 0. A search that found no leaf carries bits 0, metric 0xFFFFFFF and
+no_leaf 1 with error 0, so a consumer can mark the codeword as not transmitted
+from bit 47 alone.
 The metric cannot reach 0xFFFFFFF otherwise, because 32 rows of at most
 2048 squared sum to 2^27.
 
@@ -495,8 +502,8 @@ core reset.
    * - 0x000
      - ``ID``
      - RO
-     - 0x53440100
-     - Identification
+     - 0x53440101
+     - Identification (release 1.1 reads 0x53440100)
    * - 0x004
      - ``RADIUS_INIT``
      - RW

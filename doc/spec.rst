@@ -959,11 +959,12 @@ metric bit's net gains to reach its gate.
      -
      - 7.6
 
-The new paths and the margins that they are planned to leave are given in the
-following table. The release 1.1 slack is sign-off's at SS (r28), and the
-added delay comes from the routed trial of r30, 152 ps for the four gates of a
-compare and 12.9 ps for a buffer stage, with about 10 ps for each 20 um of
-branch or join.
+The bit-47 buffers sit beside the chain stage's select gates, so each
+bit-47 net is about 1 um long. The new paths and the margins that they are
+planned to leave are given in the following table. The release 1.1 slack is
+sign-off's at SS (r28). The added delay takes 152 ps for the four gates of a
+compare (routed trial of r30), 13 ps for the buffer, and 1.0 ps for each um of
+branch, join and flag wire, the rate of an INVx1 at SS in section 9.1.1.
 
 .. list-table::
    :header-rows: 1
@@ -976,25 +977,36 @@ branch or join.
    * - Result register to ``chain_out_data[47]`` and ``skid_data[47]``, setup
        at SS
      - +473 to +558 ps (the same registers to bits 11 to 38)
-     - about 190 to 230 ps
-     - +240 ps or more
+     - up to 288 ps (engine 1: 48 um branch, two 18.8 um joins, 37.8 um flag)
+     - +185 ps or more
    * - The same, hold at FF
      - no path (bit 47 is tied)
-     - at least four gates and a buffer after the register
-     - above the +40 ps of the result bits' own hold paths
+     - QN, a NOR4, the NAND2, the NOR2 and the buffer, three gates more than
+       the bits' own QN and inverter
+     - above the hold slack of bits 11 to 38 at the same registers
    * - ``reg_read_data[0]`` to ``response_data[0]``, setup at SS
      - +389 ps
-     - about 50 ps (INV, OAI22 and 15 um)
+     - about 55 ps (INV, OAI22 and 15 um)
      - about +330 ps
    * - ``core_address[0]``, ``[1]`` to ``response_data[0]``, hold at FF
      - +164 ps at the endpoint
      - NAND2 and OAI22 on a short path
      - above +60 ps
 
+The new term of ``ID`` bit 0 reaches ``response_data[0]`` only through the
+answer mux's register-read product, an ``AO32`` whose other input pair holds
+the decode state, a read and the register space (word address bits 9 to 6 at
+0). A table read at 0x400 has word address bits 5 to 0 at 0 as well, and that
+product keeps it from taking the term.
+
 No new path comes near the 40 ps rule of section 9.1.5, and none touches the
 decision loop or the 15 endpoints below 40 ps.
 
-The new nets are routed on M2 to M4, with M1 only where a wire reaches a pin,
-and every other net keeps its wires. The masks expected to change are
-therefore M1 to M4 and V1 to V3. V0, V4 to V9, M5 to M9 and every base layer
+The fix is routed incrementally, unlike the trial of r30, which reworked the
+whole block. Only the touched nets lose their wires. Each gets a guide over
+the box of its pins on M2 to M4, one gcell wider on each side, and on M1 at
+its pins. The detailed router then routes only the nets without wires in its
+first three passes and repairs markers after them, so other wires move only
+next to a marker. The masks expected to change are therefore M1 to M4 and V1
+to V3. V0, V4 to V9, M5 to M9 and every base layer
 must stay equal to those of release 1.1, which scripts/gds_layers.py compares.
