@@ -155,7 +155,7 @@ check-flat: views
 ECO1        := build/eco1
 ECO1_SRC    := $(ECO1)/src
 ECO1_FLOW   := $(ECO1)/flow
-ECO1_INPUTS  = $(RTL_FILES) design.json $(wildcard model/*.py) tb/uci_sd_tb.sv $(sort $(wildcard tests/cases/*) $(wildcard tests/bench_faults/*.patch)) $(sort $(wildcard eco/*.patch) $(wildcard eco/faults/*.patch))
+ECO1_INPUTS  = $(RTL_FILES) design.json $(wildcard model/*.py) tb/uci_sd_tb.sv $(sort $(wildcard tests/cases/*.memh tests/cases/*/*.memh tests/bench_faults/*.patch)) $(sort $(wildcard eco/*.patch) $(wildcard eco/faults/*.patch))
 
 eco1-src:
 	$(call stage,eco1_src,$(ECO1_INPUTS),\

@@ -113,9 +113,10 @@ proc read_plan {file} {
 # In r30 that was a cell of an untouched net next to regions the router had
 # reworked. Each attempt runs in a session of its own, since the router
 # keeps its design between calls. A pin named by DRT-1231 has its cell's nets
-# torn up and routed with the fix in the next attempt.
+# torn up and routed with the fix in the next attempt. ECO_BLOCKED may name
+# such cells ahead, which saves the failing attempt and gives the same route.
 if {$step eq "route"} {
-  set blocked {}
+  set blocked [expr {[info exists ::env(ECO_BLOCKED)] ? $::env(ECO_BLOCKED) : {}}]
   set routed 0
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
     set log $build_dir/eco1_attempt$attempt.log
@@ -132,6 +133,7 @@ if {$step eq "route"} {
     if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
       error "detailed route attempt $attempt failed, see $log"
     }
+    set pin [string map {\\ ""} $pin]
     set cell [string range $pin 0 [expr {[string last / $pin] - 1}]]
     puts "Attempt $attempt stopped on $pin (DRT-1231), its cell's nets are routed again"
     lappend blocked $cell

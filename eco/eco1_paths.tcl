@@ -63,8 +63,8 @@ set_propagated_clock [all_clocks]
 # ------------------------------------------------------------------------------
 
 puts "Mode $mode"
-report_worst_slack -max -scenes slow -digits 2
-report_worst_slack -min -scenes fast -digits 2
+report_worst_slack -max -digits 2
+report_worst_slack -min -digits 2
 report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -format end -digits 2
 report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_count 1 -format end -digits 2
 

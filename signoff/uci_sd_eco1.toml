@@ -216,8 +216,10 @@ patch   = "build/eco1/faults/cap_torn.patch"
 fails   = "bench:run/test=capped"
 release = true
 
+# The cases are generated again from the patched model, so the stale
+# expectation of radius_model.patch is planted in the new case file
 [[fault]]
-patch   = "build/eco1/faults/radius_model.patch"
+patch   = "build/eco1/faults/radius_model_regenerated.patch"
 fails   = "bench:run/test=special"
 release = true
 
@@ -249,6 +251,38 @@ release = true
 [[fault]]
 patch   = "build/eco1/faults/load_order.patch"
 fails   = "bench:run/test=workload"
+release = true
+
+# The checks of the fix: bit 47 against the model, passing words, ID after
+# each reset
+[[fault]]
+patch   = "build/eco1/faults/no_leaf_error.patch"
+fails   = "bench:run/test=errors"
+release = true
+
+[[fault]]
+patch   = "build/eco1/faults/no_leaf_passing.patch"
+fails   = "bench:run/test=chain"
+release = true
+
+[[fault]]
+patch   = "build/eco1/faults/id_old.patch"
+fails   = "bench:run/test=apb"
+release = true
+
+[[fault]]
+patch   = "build/eco1/faults/no_leaf_capped.patch"
+fails   = "bench:run/test=capped"
+release = true
+
+[[fault]]
+patch   = "build/eco1/faults/no_leaf_engine.patch"
+fails   = "bench:run/test=capped"
+release = true
+
+[[fault]]
+patch   = "build/eco1/faults/no_leaf_expect.patch"
+fails   = "bench:run/test=special"
 release = true
 
 # ------------------------------------------------------------------------------
