@@ -180,10 +180,12 @@ eco1-route: finish
 	  FLOW_BUILD=$(abspath $(ECO1_FLOW)) FLOW_SOURCE=$(abspath $(BUILD)) ECO_STEP=edit $(OPENROAD) -log $(LOGS)/eco1_edit.log eco/eco1.tcl > $(LOGS)/eco1_edit.out 2>&1 || { tail -5 $(LOGS)/eco1_edit.out; false; })
 	$(call stage,eco1_route,$(STAMPS)/eco1_edit eco/eco1.tcl $(FLOW_COMMON),\
 	  FLOW_BUILD=$(abspath $(ECO1_FLOW)) FLOW_SOURCE=$(abspath $(BUILD)) FLOW_THREADS=$(ROUTE_THREADS) ECO_STEP=route openroad -exit -no_init -threads $(ROUTE_THREADS) -log $(LOGS)/eco1_route.log eco/eco1.tcl > $(LOGS)/eco1_route.out 2>&1 || { tail -5 $(LOGS)/eco1_route.out; false; })
+	$(call stage,eco1_outputs,$(STAMPS)/eco1_route eco/eco1_outputs.tcl flow/extract.tcl flow/settings.tcl,\
+	  FLOW_BUILD=$(abspath $(ECO1_FLOW)) FLOW_THREADS=$(THREADS) $(OPENROAD) -log $(LOGS)/eco1_outputs.log eco/eco1_outputs.tcl > $(LOGS)/eco1_outputs.out 2>&1 || { tail -5 $(LOGS)/eco1_outputs.out; false; })
 
 # Hand-off views of the fixed layout, one session per corner as for 1.1
 eco1-views: eco1-route
-	$(call stage,eco1_views,$(STAMPS)/eco1_route flow/views.tcl flow/netlist.tcl flow/settings.tcl constraints/uci_sd.sdc,\
+	$(call stage,eco1_views,$(STAMPS)/eco1_outputs flow/views.tcl flow/netlist.tcl flow/settings.tcl constraints/uci_sd.sdc,\
 	  pids=""; \
 	  for session in $(VIEW_CORNERS) shift; do \
 	    if [ $$session = shift ]; then corner=ss; mode=shift; else corner=$$session; mode=func; fi; \

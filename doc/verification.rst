@@ -151,3 +151,45 @@ ends with ``BENCH PASS`` or ``BENCH FAIL``. All runs together take under
    * - ``sparse``
      - Occasions spread in time go to all engines; the first occasion after
        reset on every engine; no duplicate result at the end of a burst
+
+4. Bench of release 1.2
+=======================
+
+The RTL, model, bench and cases above are those of release 1.1, and
+signoff/uci_sd.toml signs them off. Release 1.2 keeps them and carries its
+changes as patches in ``eco/``, which ``make eco1-src`` applies to a copy in
+build/eco1/src before it generates every case set again from the patched
+model. signoff/uci_sd_eco1.toml signs off that copy. The patches change the
+following.
+
+* The model sets result bit 47 when error is 0 and the metric is 0xFFFFFFF,
+  so every expected result of every set carries the flag, and its self-test
+  checks each case file's bit 47 against the search outcome.
+* A set ``no_leaf`` of 14 occasions runs in ``special``. At ``RADIUS_INIT``
+  10036 and ``CYCLE_CAP`` 136 it holds two searches each with a leaf, without
+  a leaf, capped with a leaf and capped without one, a pair of zero systems
+  whose best leaves lie 1 below and exactly at the radius, and four errored
+  occasions (K = 0, K = 13, ``occ_tlast`` on beat 5, a missing
+  ``occ_tlast``). Every engine must send results with and without the flag.
+  The set is sent again at ``CYCLE_CAP`` 0 and at ``RADIUS_INIT`` 0.
+* Every local result is also checked on its own: bit 47 equals error 0 and
+  metric 0xFFFFFFF. In ``chain`` every other passing word has bit 47 set, and
+  every other pair carries error 0 with an all-ones metric, and each leaves
+  unchanged.
+* ``ID`` is read as the first access after power-up in every run, after each
+  core reset, after each pulse of ``reset_core`` and ``reset_apb``, and in the
+  first ``pclk`` cycle after a long core reset, and must read 0x53440101.
+
+The faults of the fix in eco/faults are each seen to fail the run that the
+configuration names: the flag formed at the local select, so that error
+results carry it (``errors``), bit 47 of passing words forced to 0
+(``chain``), ``ID`` left at 0x53440100 (``apb``), the flag left clear on
+capped searches and engine 1's bit 47 left on its tie (``capped``), and the
+set's expected file with bit 47 clear (``special``). The fault of release 1.1
+that plants a stale expectation in ``radius_write.alt.memh`` is carried as
+the same edit of the regenerated file.
+
+Two limits of these tests are known. No RTL fault is caught by the new set
+alone, because the regenerated sets of 1.1 already give results without a
+leaf. A compare input stuck at 1 shows only on a leaf whose other 27 metric
+bits are all 1, about 2^27, and no case reaches such a metric.

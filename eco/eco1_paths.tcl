@@ -80,14 +80,20 @@ if {![llength $outputs]} {
   exit
 }
 puts [format "%-24s %-44s %10s %10s" "Spare output" "Endpoint at SS" "Setup" "Hold"]
+# The timer frees a path list at its next search, so each path is read at once
 foreach pin [lsort [lmap pin $outputs {get_full_name $pin}]] {
   set setup [lindex [find_timing_paths -through [get_pins $pin] -path_delay max -scenes slow] 0]
-  set hold  [lindex [find_timing_paths -through [get_pins $pin] -path_delay min -scenes fast] 0]
-  if {$setup eq "" || $hold eq ""} {
-    error "no timed path through $pin"
+  if {$setup eq ""} {
+    error "no timed setup path through $pin"
   }
-  puts [format "%-24s %-44s %10.2f %10.2f" $pin [get_full_name [get_property $setup endpoint]] \
-    [get_property $setup slack] [get_property $hold slack]]
+  set endpoint [get_full_name [get_property $setup endpoint]]
+  set setup_slack [get_property $setup slack]
+  set hold [lindex [find_timing_paths -through [get_pins $pin] -path_delay min -scenes fast] 0]
+  if {$hold eq ""} {
+    error "no timed hold path through $pin"
+  }
+  set hold_slack [get_property $hold slack]
+  puts [format "%-24s %-44s %10.2f %10.2f" $pin $endpoint $setup_slack $hold_slack]
 }
 
 # The slowest and fastest new path of each kind in full
