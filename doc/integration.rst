@@ -17,7 +17,8 @@ outline, pin, grid and obstruction figures were read from the databases of
 r21, a build of the current outline, and r28 has the same pins, grid and
 abstract. The power grid database holds the pins placed at floorplan
 together with the supply pins. Section 12 gives what changed for an
-integrator since release 1.0.1.
+integrator since release 1.0.1, and section 13 what release 1.2, a metal fix
+of 1.1 that is not yet released, changes.
 
 2. Views
 ========
@@ -608,7 +609,33 @@ A top level that was balanced or closed on the views of 1.0.1 must be timed
 again with those of 1.1. Two abutted copies of 1.1 keep at least 62.1 ps of
 chain hold and 197.5 ps of chain setup on the models (section 10).
 
-13. Status
+13. Changes in release 1.2
+==========================
+
+Release 1.2 is a metal-only fix of release 1.1 (specification, section 9.2).
+It sets result bit 47, ``no_leaf``, when error is 0 and the metric is
+0xFFFFFFF, and ``ID`` reads 0x53440101 (interface reference, sections 4 and
+6). A result consumer can mark a codeword as not transmitted from bit 47
+alone. Bit 47 of a passing word leaves a copy as it arrived, so a column may
+mix copies of 1.1 and 1.2, and a result from a copy of 1.1 reads bit 47 as 0.
+Software tells the releases apart by ``ID``. For an integrator the following
+changes, as measured on the layout of r31.
+
+* Pins, pin order, outline, supply pins and obstructions are unchanged. The
+  abstract of r31 equals that of 1.1 byte for byte, and sign-off's frozen
+  check finds the pins, pin order, outline and base layers equal.
+* The GDS differs from that of 1.1 in M1 to M7 and V1 to V6, so these 13
+  masks are made again. V0, V7 to V9, M8, M9 and every base layer are those
+  of 1.1 (scripts/gds_layers.py).
+* Every arc of the six timing models moved, by at most 3.4 ps at SS
+  (``occ_tdata[100]`` setup), 2.4 ps at TT and 2.2 ps at FF (``scan_out[12]``
+  clock-to-output). The chain ports moved by at most 1.3 ps, and the pin
+  capacitances by at most 0.10 fF (``occ_tdata[179]``). The early models
+  move by the same amounts.
+* Two abutted copies keep 198.0 ps of chain setup at SS and 62.6 ps of chain
+  hold at FF on the models, against 197.5 and 62.1 ps for 1.1.
+
+14. Status
 ==========
 
 Release 1.0 is the layout of r25, ``make signoff`` in a clean clone of commit
@@ -628,3 +655,10 @@ bbd5f3e. Its sign-off run and the release run give SIGNOFF PASS, and the
 clock, floorplan and spare, scan, model, abutted and flat checks pass on it
 (runs/r28_spare_layout.rst). The committed abstract and models are those
 that r28 built.
+
+Release 1.2 is not released yet. Its layout is that of r31, the fix made on
+r28's build folder, whose configuration signoff/uci_sd_eco1.toml gives
+SIGNOFF PASS and whose project checks pass (runs/r31_metal_fix_1_2.rst). Its
+abstract and models are kept in eco/views. A ``make signoff`` from a clean
+checkout, which builds 1.1 and then the fix, has not been run, so release 1.1
+stays the one to integrate.

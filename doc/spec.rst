@@ -1008,5 +1008,8 @@ the box of its pins on M2 to M4, one gcell wider on each side, and on M1 at
 its pins. The detailed router then routes only the nets without wires in its
 first three passes and repairs markers after them, so other wires move only
 next to a marker. The masks expected to change are therefore M1 to M4 and V1
-to V3. V0, V4 to V9, M5 to M9 and every base layer
+to V3. The routed fix of r31 kept 98.8% of its new wire segments on M1 to M4,
+but the router's repair of the markers that it finds on reading the routed
+database moved wires of other nets up to M7, so M1 to M7 and V1 to V6 changed
+(runs/r31, section 4). V0, V4 to V9, M5 to M9 and every base layer
 must stay equal to those of release 1.1, which scripts/gds_layers.py compares.

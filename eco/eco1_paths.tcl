@@ -82,7 +82,13 @@ if {![llength $outputs]} {
 puts [format "%-24s %-44s %10s %10s" "Spare output" "Endpoint at SS" "Setup" "Hold"]
 # The timer frees a path list at its next search, so each path is read at once
 foreach pin [lsort [lmap pin $outputs {get_full_name $pin}]] {
+  # With scan_en at 1 the scan flops take SI, so a path of the fix, which
+  # ends at a D pin, is timed in the functional mode only
   set setup [lindex [find_timing_paths -through [get_pins $pin] -path_delay max -scenes slow] 0]
+  if {$setup eq "" && $mode eq "shift"} {
+    puts [format "%-24s %-44s" $pin "no path, D not selected with scan_en at 1"]
+    continue
+  }
   if {$setup eq ""} {
     error "no timed setup path through $pin"
   }

@@ -310,3 +310,12 @@ their rows are empty.
      - 0
      - 36,774
      - r30_spare_trial_fix.rst
+   * - r31
+     - release 1.2 metal fix with 36 spare cells on r28's finished layout, incremental detailed route, views, sign-off of signoff/uci_sd_eco1.toml (SIGNOFF PASS) and the project's checks, not yet a release
+     - +17.5
+     - 0
+     - +5.3
+     - –
+     - 0
+     - 36,774
+     - r31_metal_fix_1_2.rst
