@@ -269,10 +269,37 @@ way. Hold rose by 0.25 ps on the same worst endpoint.
 7. Project checks
 =================
 
-On r31 the clock, utilization, SLVT, spare, scan shift (16 chains),
-four-state (patched RTL), model (SS, TT, FF), abutted and flat two-copy
-checks were run; their figures are in the README. The abstract equals that of
-1.1 byte for byte.
+The project's checks were run on r31 with the commands of ``make
+eco1-signoff`` and all passed. Their figures are given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - r28 (1.1)
+     - r31 (1.2)
+   * - Spare check and its fault test
+     - (floorplan check of 1.1)
+     - passed, three refusals seen
+   * - Scan shift, 16 chains
+     - passed
+     - passed, 0 of 64 bits wrong on every chain
+   * - Four-state run
+     - passed
+     - passed on the patched RTL
+   * - Models against the block, SS, TT, FF (ps)
+     - 3.5, 2.2, 1.4
+     - 3.5, 2.2, 1.4
+   * - Abutted copies on the models, setup at SS and hold at FF (ps)
+     - 197.5, 62.1
+     - 198.0, 62.6
+   * - Flat copies, setup at SS and hold at FF (ps)
+     - 192.9, 64.4
+     - 193.4, 64.9
+
+The abstract of r31 equals that of 1.1 byte for byte.
 
 8. Not run
 ==========
