@@ -301,7 +301,26 @@ table.
 
 The abstract of r31 equals that of 1.1 byte for byte.
 
-8. Not run
+8. Release run
+==============
+
+``signoff run signoff/uci_sd_eco1.toml --release`` on r31 was stopped twice
+by the kernel's out-of-memory killer, each time after the goals check, as the
+faults check began. The killed process was sign-off's own (8.6 to 8.9 GB
+resident), and the first time a bench compiler of a CI run beside it as well:
+
+.. code-block:: text
+
+   Out of memory: Killed process 11897 (python3) total-vm:13662872kB, anon-rss:8914736kB
+   Out of memory: Killed process 20667 (python3) total-vm:13679384kB, anon-rss:8630488kB
+
+The faults check copies the project with its build folder, which then held
+23 GB, the sign-off and release outputs of r28 among them, and the
+configuration has 20 faults against the 13 of release 1.1. r28's outputs were
+moved out of the build folder (14 GB left) and the release run was started a
+third time; its verdict is not part of this record.
+
+9. Not run
 ==========
 
 ``make signoff`` from a clean checkout was not run for release 1.2, so 1.1
