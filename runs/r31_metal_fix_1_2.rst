@@ -13,7 +13,9 @@ stages the content stamps kept, so ``make eco1-route`` started from r28's
 ``final.odb`` without building 1.1 again. The commits that hold the fix are
 d6b9998 and the ones after it. A ``make signoff`` from a clean checkout,
 which builds 1.1 and then the fix, was not run, so release 1.1 stays the
-release.
+release. The plan was reviewed before the fix was routed (design review,
+section 5). The fix script was drafted while that review ran, and its two
+findings changed the plan's text and figures but no line of the script.
 
 2. Plan against the result
 ==========================
@@ -307,7 +309,8 @@ The abstract of r31 equals that of 1.1 byte for byte.
 ``signoff run signoff/uci_sd_eco1.toml --release`` on r31 was stopped twice
 by the kernel's out-of-memory killer, each time after the goals check, as the
 faults check began. The killed process was sign-off's own (8.6 to 8.9 GB
-resident), and the first time a bench compiler of a CI run beside it as well:
+resident), and the first time a bench compiler as well, while a CI run shared
+the machine:
 
 .. code-block:: text
 
