@@ -321,7 +321,19 @@ The faults check copies the project with its build folder, which then held
 23 GB, the sign-off and release outputs of r28 among them, and the
 configuration has 20 faults against the 13 of release 1.1. r28's outputs were
 moved out of the build folder (14 GB left) and the release run was started a
-third time; its verdict is not part of this record.
+third time. It was killed in the same place, with 39 GB of the machine in
+use as the fault copies started:
+
+.. code-block:: text
+
+   Out of memory: Killed process 24282 (python3) total-vm:13937884kB, anon-rss:8984304kB
+
+Sign-off offers no setting that limits the copies it runs at once, so the
+faults check stands in signoff/pending as a fault of the command on this
+machine. In its place each of the 20 faults was applied to the patched copy
+by hand and its named bench run seen failing, as doc/verification.rst,
+section 4, gives for the faults of the fix. Every other check of the release
+run passed each time, 30 in all.
 
 9. Not run
 ==========
