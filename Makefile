@@ -36,7 +36,7 @@ RTL_FILES   = $(sort $(wildcard $(RTL_DIR)/*.sv))
 FLOW_COMMON = flow/open.tcl flow/settings.tcl constraints/uci_sd.sdc
 OPENROAD    = openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: eco1-src eco1-synth eco1-route eco1-views eco1-release-views eco1-signoff eco1-check-floorplan eco1-test-check-spares eco1-ci-sources synth floorplan scan-stitch place route eco finish views release-views check-models check-flat signoff ci ci-sources ci-flow check-floorplan check-constraints test-check-floorplan clean
+.PHONY: eco1-src eco1-synth eco1-route eco1-views eco1-release-views eco1-signoff eco1-release eco1-check-floorplan eco1-test-check-spares eco1-ci-sources synth floorplan scan-stitch place route eco finish views release-views check-models check-flat signoff ci ci-sources ci-flow check-floorplan check-constraints test-check-floorplan clean
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -232,6 +232,12 @@ eco1-signoff: eco1-synth eco1-views
 	SCRIPT_ARGS="$(ECO1_FLOW)" $(OPENROAD) -log $(LOGS)/eco1_check_flat.log scripts/check_flat.tcl || status=1; \
 	python3 scripts/gds_layers.py $(BUILD)/final.gds $(ECO1_FLOW)/final.gds || status=1; \
 	exit $$status
+
+# Release run of the fix on the built layout. Four cores at a time, because
+# each of the 19 faults builds the bench again beside sign-off's own 8 GB, and
+# at every core the machine ran out of memory.
+eco1-release: eco1-synth eco1-views
+	signoff run signoff/uci_sd_eco1.toml --release -j 4
 
 eco1-ci-sources: eco1-src
 	signoff run signoff/uci_sd_eco1.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_eco1

@@ -319,7 +319,7 @@ the machine:
 
 The faults check copies the project with its build folder, which then held
 23 GB, the sign-off and release outputs of r28 among them, and the
-configuration has 20 faults against the 13 of release 1.1. r28's outputs were
+configuration has 19 faults against the 13 of release 1.1. r28's outputs were
 moved out of the build folder (14 GB left) and the release run was started a
 third time. It was killed in the same place, with 39 GB of the machine in
 use as the fault copies started:
@@ -328,12 +328,15 @@ use as the fault copies started:
 
    Out of memory: Killed process 24282 (python3) total-vm:13937884kB, anon-rss:8984304kB
 
-Sign-off offers no setting that limits the copies it runs at once, so the
+No setting of the command to limit the copies it runs at once was found, so the
 faults check stands in signoff/pending as a fault of the command on this
-machine. In its place each of the 20 faults was applied to the patched copy
+machine. In its place each of the 19 faults was applied to the patched copy
 by hand and its named bench run seen failing, as doc/verification.rst,
 section 4, gives for the faults of the fix. Every other check of the release
 run passed each time, 30 in all.
+
+The row was wrong. ``signoff run -j`` limits the cores that the command uses,
+and with ``-j 4`` the release run on this build passed (r32).
 
 9. Not run
 ==========
