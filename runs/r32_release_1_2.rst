@@ -18,7 +18,7 @@ started again on r31's build with four:
 It shared the machine with the detailed route of section 2 (27 to 28 GB)
 from its gate-level simulations on, and the machine's memory in use peaked
 at 47.5 GB, sampled every 30 s, while a fault's bench compiled. The run
-passed in 47 min:
+passed in 61 min:
 
 .. code-block:: text
 
