@@ -235,9 +235,10 @@ eco1-signoff: eco1-synth eco1-views
 
 # Release run of the fix on the built layout. Four cores at a time, because
 # each of the 19 faults builds the bench again beside sign-off's own 8 GB, and
-# at every core the machine ran out of memory.
+# at every core the machine ran out of memory. Its own folder keeps the
+# sign-off run's reports.
 eco1-release: eco1-synth eco1-views
-	signoff run signoff/uci_sd_eco1.toml --release -j 4
+	signoff run signoff/uci_sd_eco1.toml --release -j 4 --out build/signoff/uci_sd_eco1_release
 
 eco1-ci-sources: eco1-src
 	signoff run signoff/uci_sd_eco1.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_eco1
