@@ -187,7 +187,9 @@ results carry it (``errors``), bit 47 of passing words forced to 0
 capped searches and engine 1's bit 47 left on its tie (``capped``), and the
 set's expected file with bit 47 clear (``special``). The fault of release 1.1
 that plants a stale expectation in ``radius_write.alt.memh`` is carried as
-the same edit of the regenerated file.
+the same edit of the regenerated file. The release run of
+signoff/uci_sd_eco1.toml plants all 19 faults, those of 1.1 and of the fix,
+and each was caught (runs/r32).
 
 Two limits of these tests are known. No RTL fault is caught by the new set
 alone, because the regenerated sets of 1.1 already give results without a
