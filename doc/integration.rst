@@ -619,7 +619,7 @@ It sets result bit 47, ``no_leaf``, when error is 0 and the metric is
 alone. Bit 47 of a passing word leaves a copy as it arrived, so a column may
 mix copies of 1.1 and 1.2, and a result from a copy of 1.1 reads bit 47 as 0.
 Software tells the releases apart by ``ID``. For an integrator the following
-changes, as measured on the layout of r31.
+changes, as measured on the layout of r31, which r32 built again unchanged.
 
 * Pins, pin order, outline, supply pins and obstructions are unchanged. The
   abstract of r31 equals that of 1.1 byte for byte, and sign-off's frozen
@@ -656,9 +656,10 @@ clock, floorplan and spare, scan, model, abutted and flat checks pass on it
 (runs/r28_spare_layout.rst). The committed abstract and models are those
 that r28 built.
 
-Release 1.2 is not released yet. Its layout is that of r31, the fix made on
-r28's build folder, whose configuration signoff/uci_sd_eco1.toml gives
-SIGNOFF PASS and whose project checks pass (runs/r31_metal_fix_1_2.rst). Its
-abstract and models are kept in eco/views. A ``make signoff`` from a clean
-checkout, which builds 1.1 and then the fix, has not been run, so release 1.1
-stays the one to integrate.
+Release 1.2 is the layout of r32, ``make signoff`` in a clean clone of
+commit 7d66087, which built release 1.1 and then applied the fix. Both
+configurations give SIGNOFF PASS, the release run of the fix's configuration
+passes, and the clock, floorplan and spare, scan, model, abutted and flat
+checks pass on both layouts (runs/r32_release_1_2.rst). The layout of r32
+equals that of r31 (runs/r31_metal_fix_1_2.rst), and the committed abstract
+and models of 1.2, in eco/views, are those that r32 built.

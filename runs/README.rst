@@ -319,3 +319,12 @@ their rows are empty.
      - 0
      - 36,774
      - r31_metal_fix_1_2.rst
+   * - r32
+     - release 1.2: the fix's release run on r31's build on four cores, then ``make signoff`` from a clean checkout (1.1 and the fix, both sign-off runs and every project check) and the release run on that build
+     - +17.5
+     - 0
+     - +5.3
+     - –
+     - 0
+     - 36,774
+     - r32_release_1_2.rst

@@ -151,3 +151,29 @@ following table gives.
 ``scripts/gds_layers.py`` on 1.1's GDS against the fix's found every base
 layer equal and the same 13 changed masks as r31 (M1 to M7, V1 to V6).
 ``make signoff`` ended at 04:22 with status 0, 5 h 49 min after it started.
+
+7. Release run on the build
+===========================
+
+``make eco1-release`` started at 03:37, a minute after the fix's views and
+beside the fix's sign-off run and project checks. With both runs on the
+machine, memory in use peaked at 38.4 GB. It passed in 60 min, every fault
+of the configuration caught:
+
+.. code-block:: text
+
+   PASS  faults       19 of 19 items passed, 909 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS uci_sd_eco1: 32 passed; not applicable: antenna, levels
+
+The abstract and the six models of the fix's build equal those in eco/views
+byte for byte, and its abstract equals that of 1.1.
+
+8. Not run
+==========
+
+The release run of release 1.1's configuration was not repeated, since its
+finished DEF, netlist, abstract and SS model equal r28's, and r28's release
+run stands. CI was not run here on the final commit. A route that holds the
+other nets' wires as special wires, which can keep whole masks, was not
+tried.
