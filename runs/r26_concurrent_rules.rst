@@ -164,8 +164,10 @@ listed in the following table with the first failing line of the bench.
        (first beat in cycle 5214)`` (workload)
    * - ``reset_hold_core``
      - The core reset also sets the APB reset hold
-     - Not caught. It lengthens the APB side's reset only while the APB port
-       is idle, which no port shows.
+     - ``ID read with a core reset at 26.3 ns returned 00000000 without an
+       error`` (reset_core), and the same for ``RADIUS_INIT`` and at 33.7 and
+       41.2 ns. An access during a core reset waits for the reset's end and
+       completes without ``apb_pslverr`` (runs/r33).
 
 4. Result on the release 1.0 RTL
 ================================
@@ -252,8 +254,8 @@ The checks have the following limits.
 * The counter windows allow 3 cycles on each side of the access.
   ``CAPPED_RESULTS`` sees 3 events and ``DROPPED_BEATS`` 5.
 * The APB port is idle while both resets are low, so an access in progress
-  during an overlap is not exercised, and a longer APB-side reset is not seen
-  (``reset_hold_core``). Nine fixed pulse pairs are run, not a sweep.
+  during an overlap is not exercised. Nine fixed pulse pairs are run, not a
+  sweep.
 * The held search is run on engine 0 only, with one hold length.
 * When an error result and an engine result meet, the one that waits leaves
   2 cycles late. An occasion after an errored one ends 2 cycles later than

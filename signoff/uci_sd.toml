@@ -226,6 +226,11 @@ patch   = "tests/bench_faults/load_order.patch"
 fails   = "bench:run/test=workload"
 release = true
 
+[[fault]]
+patch   = "tests/bench_faults/reset_hold_core.patch"
+fails   = "bench:run/test=reset_core"
+release = true
+
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------

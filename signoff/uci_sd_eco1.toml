@@ -254,6 +254,11 @@ patch   = "build/eco1/faults/load_order.patch"
 fails   = "bench:run/test=workload"
 release = true
 
+[[fault]]
+patch   = "build/eco1/faults/reset_hold_core.patch"
+fails   = "bench:run/test=reset_core"
+release = true
+
 # The checks of the fix: bit 47 against the model, passing words, ID after
 # each reset
 [[fault]]
