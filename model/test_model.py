@@ -219,6 +219,13 @@ def test_arithmetic():
     check(model.error_word(0x1234, 12) == 0x1234197FFFFFF800, "error result word")
     check(model.split_result(word)["metric"] == 0x1234567, "result word split")
 
+    # Bit 47 on a search without a leaf, and never on an error result
+    empty = model.result_word(0x0BAD, 5, 0, model.METRIC_MAX, capped=1, engine=1)
+    check(empty == 0x0BADAAFFFFFFF800, f"result word without a leaf {empty:016x}")
+    check(model.split_result(empty)["no_leaf"] == 1, "no_leaf of a result without a leaf")
+    check(model.split_result(word)["no_leaf"] == 0, "no_leaf of a result with a leaf")
+    check(model.split_result(model.error_word(0x1234, 5))["no_leaf"] == 0, "no_leaf of an error result")
+
 
 def test_packing():
     rng = random.Random(7)
@@ -362,6 +369,9 @@ def test_case_files():
             check(all(before != after for before, after in zip(result.words, written.words)),
                   f"{name}: the write leaves a result unchanged")
         for number, (occasion, outcome) in enumerate(zip(result.occasions, result.outcomes)):
+            no_leaf = model.split_result(result.words[number])["no_leaf"]
+            check(no_leaf == int(outcome is not None and not outcome.found),
+                  f"{name} occasion {number}: no_leaf {no_leaf} against the search outcome")
             if outcome is not None:
                 entries, values = occasion.rows()
                 label = f"{name} occasion {number}"

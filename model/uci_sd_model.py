@@ -29,6 +29,7 @@ TABLE_STRIDE = 24
 MASK_OFFSET = 12
 
 METRIC_MAX = (1 << 28) - 1
+NO_LEAF_BIT = 47
 ROUNDED_MAX = 2047
 ROUNDED_MIN = -2048
 RADIUS_RESET = METRIC_MAX
@@ -151,7 +152,10 @@ class Beat:
 
 
 def result_word(tag, k, bits, metric, capped=0, error=0, engine=0):
+    # No leaf: an engine result whose metric field is all ones
+    no_leaf = int(not error and metric & METRIC_MAX == METRIC_MAX)
     return ((tag & 0xFFFF) << 48
+            | no_leaf << NO_LEAF_BIT
             | (engine & 0x3) << 45
             | (k & 0xF) << 41
             | (error & 1) << 40
@@ -167,6 +171,7 @@ def error_word(tag, k):
 def split_result(word):
     return {
         "tag": (word >> 48) & 0xFFFF,
+        "no_leaf": (word >> NO_LEAF_BIT) & 1,
         "engine": (word >> 45) & 0x3,
         "k": (word >> 41) & 0xF,
         "error": (word >> 40) & 1,

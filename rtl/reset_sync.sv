@@ -6,19 +6,26 @@
 module reset_sync (
   input  logic clk,
   input  logic reset_n,
+  output logic rst_early,
   output logic rst
 );
 
   logic stage1;
   logic stage2;
+  logic stage3;
 
   // No asynchronous reset on the scan flops of the kit, so the reset input
   // is sampled like any other asynchronous signal.
   always_ff @(posedge clk) begin
     stage1 <= reset_n;
     stage2 <= stage1;
+    stage3 <= stage2;
   end
 
-  assign rst = ~stage2;
+  // The logic takes its reset one cycle after the synchronizer output, so
+  // ports blocked by that output take no transfer at the edge that resets
+  // the logic behind them.
+  assign rst_early = ~stage2;
+  assign rst = ~stage3;
 
 endmodule

@@ -8,6 +8,7 @@ module result_chain #(
 ) (
   input  logic                     clk,
   input  logic                     rst,
+  input  logic                     port_block,
   input  logic                     scan_en,
 
   input  logic [63:0]              chain_in_data,
@@ -85,6 +86,8 @@ module result_chain #(
   // the stage has room and chain_in_ready is low, so no port input reaches the
   // engines' ready inputs.
   logic        passing_turn;
+  logic        passing_owed;
+  logic        passing_owed_next;
   logic        local_turn;
   logic        passing_fire;
   logic        local_fire;
@@ -101,8 +104,10 @@ module result_chain #(
   logic        skid_load;
   logic        skid_valid_next;
 
-  assign chain_in_ready = passing_turn;
-  assign passing_fire = passing_turn & chain_in_valid;
+  // The ports take and offer no word from the synchronizer output on, one
+  // cycle before the stage is reset
+  assign chain_in_ready = passing_turn & ~port_block;
+  assign passing_fire = chain_in_ready & chain_in_valid;
   assign local_waiting = |local_valid;
   assign local_turn = ~rst & ~passing_turn & ~skid_valid;
   assign local_fire = local_turn & local_waiting;
@@ -123,7 +128,7 @@ module result_chain #(
   // Output register and skid
   // ---------------------------------------------------------------------------
 
-  assign output_free = ~output_valid | chain_out_ready;
+  assign output_free = ~output_valid | (chain_out_ready & ~port_block);
   assign output_load = output_free & (skid_valid | stage_fire);
   assign skid_load = ~output_free & stage_fire;
 
@@ -136,17 +141,23 @@ module result_chain #(
     end
   end
 
+  // A local word gives the next turn to the passing side, which keeps that
+  // claim while a stalled output holds the stage full
+  assign passing_owed_next = local_fire | (passing_owed & ~passing_turn);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       output_valid <= 1'b0;
       skid_valid <= 1'b0;
       passing_turn <= 1'b0;
+      passing_owed <= 1'b0;
     end else begin
       if (output_free) begin
         output_valid <= skid_valid | stage_fire;
       end
       skid_valid <= skid_valid_next;
-      passing_turn <= ~skid_valid_next & ~(local_waiting & ~local_fire);
+      passing_owed <= passing_owed_next;
+      passing_turn <= ~skid_valid_next & (~local_waiting | passing_owed_next);
     end
   end
 
@@ -184,7 +195,7 @@ module result_chain #(
     end
   end
 
-  assign chain_out_valid = output_valid;
+  assign chain_out_valid = output_valid & ~port_block;
   assign chain_out_data = output_data;
 
   // ---------------------------------------------------------------------------

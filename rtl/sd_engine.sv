@@ -26,6 +26,8 @@ module sd_engine #(
 
   output logic [1:0]   slot_busy,
   output logic         copy_busy,
+  output logic         writes_last,
+  output logic         writes_full,
 
   output logic         table_request,
   output logic [7:0]   table_address,
@@ -261,6 +263,20 @@ module sd_engine #(
   end
 
   assign searching = search_pending | ctrl_searching;
+
+  // Row writes taken during the current search
+  logic [5:0] search_writes;
+
+  always_ff @(posedge clk) begin
+    if (rst | ~searching) begin
+      search_writes <= '0;
+    end else if (row_write & ~search_writes[5]) begin
+      search_writes <= search_writes + 6'd1;
+    end
+  end
+
+  assign writes_last = search_writes[5] | (&search_writes[4:0]);
+  assign writes_full = search_writes[5];
 
   // ---------------------------------------------------------------------------
   // Search control

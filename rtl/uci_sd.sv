@@ -44,6 +44,7 @@ module uci_sd #(
   // ---------------------------------------------------------------------------
 
   logic rst;
+  logic rst_early;
   logic presetn_sampled;
   logic apb_reset_hold;
   logic apb_reset_pclk_sync;
@@ -52,9 +53,10 @@ module uci_sd #(
   logic pclk_reset_done_sync;
 
   reset_sync u_core_reset_sync (
-    .clk     (clk_core),
-    .reset_n (rst_core_n),
-    .rst     (rst)
+    .clk       (clk_core),
+    .reset_n   (rst_core_n),
+    .rst_early (rst_early),
+    .rst       (rst)
   );
 
   sync_2ff u_presetn_sync (
@@ -114,6 +116,8 @@ module uci_sd #(
   logic [463:0]             row_data;
   logic [ENGINES-1:0][1:0]  slot_busy;
   logic [ENGINES-1:0]       copy_busy;
+  logic [ENGINES-1:0]       writes_last;
+  logic [ENGINES-1:0]       writes_full;
   logic                     error_valid;
   logic [63:0]              error_data;
   logic                     error_ready;
@@ -126,6 +130,7 @@ module uci_sd #(
   ) u_loader (
     .clk               (clk_core),
     .rst               (rst),
+    .port_block        (rst_early),
     .scan_en           (scan_en),
     .occ_tdata         (occ_tdata),
     .occ_tuser         (occ_tuser),
@@ -146,6 +151,8 @@ module uci_sd #(
     .row_data          (row_data),
     .slot_busy         (slot_busy),
     .copy_busy         (copy_busy),
+    .writes_last       (writes_last),
+    .writes_full       (writes_full),
     .error_valid       (error_valid),
     .error_data        (error_data),
     .error_ready       (error_ready),
@@ -166,6 +173,7 @@ module uci_sd #(
   logic [10:0]              cycle_cap;
   logic [ENGINES-1:0]       result_valid;
   logic [ENGINES-1:0][63:0] result_data;
+  logic [ENGINES-1:0][63:0] engine_result;
   logic [ENGINES-1:0]       result_ready;
   logic [ENGINES-1:0]       searching;
 
@@ -190,6 +198,8 @@ module uci_sd #(
       .row_data      (row_data),
       .slot_busy     (slot_busy[e]),
       .copy_busy     (copy_busy[e]),
+      .writes_last   (writes_last[e]),
+      .writes_full   (writes_full[e]),
       .table_request (table_request[e]),
       .table_address (table_address[e]),
       .table_grant   (table_grant[e]),
@@ -201,6 +211,9 @@ module uci_sd #(
       .result_ready  (result_ready[e]),
       .searching     (searching[e])
     );
+
+    // No leaf inside the radius: the metric field reads 0xFFFFFFF only then
+    assign engine_result[e] = {result_data[e][63:48], &result_data[e][38:11], result_data[e][46:0]};
   end
 
   // ---------------------------------------------------------------------------
@@ -241,6 +254,7 @@ module uci_sd #(
   ) u_chain (
     .clk             (clk_core),
     .rst             (rst),
+    .port_block      (rst_early),
     .scan_en         (scan_en),
     .chain_in_data   (chain_in_data),
     .chain_in_valid  (chain_in_valid),
@@ -249,7 +263,7 @@ module uci_sd #(
     .chain_out_valid (chain_out_valid),
     .chain_out_ready (chain_out_ready),
     .local_valid     ({error_valid, result_valid}),
-    .local_data      ({error_data, result_data}),
+    .local_data      ({error_data, engine_result}),
     .local_ready     ({error_ready, result_ready}),
     .result_sent     (result_sent),
     .result_capped   (result_capped)
