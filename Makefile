@@ -36,7 +36,7 @@ RTL_FILES   = $(sort $(wildcard $(RTL_DIR)/*.sv))
 FLOW_COMMON = flow/open.tcl flow/settings.tcl constraints/uci_sd.sdc
 OPENROAD    = openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: eco1-src eco1-synth eco1-route eco1-views eco1-release-views eco1-signoff eco1-release eco1-check-floorplan eco1-test-check-spares eco1-ci-sources synth floorplan scan-stitch place route eco finish views release-views check-models check-flat signoff ci ci-sources ci-flow check-floorplan check-constraints test-check-floorplan clean
+.PHONY: synth floorplan scan-stitch place route eco finish views release-views check-models check-flat signoff release ci ci-sources ci-flow check-floorplan check-constraints test-check-floorplan clean
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -146,104 +146,6 @@ check-flat: views
 	SCRIPT_ARGS="$(BUILD)" $(OPENROAD) -log $(LOGS)/check_flat.log scripts/check_flat.tcl
 
 # ------------------------------------------------------------------------------
-# Release 1.2: metal fix on the finished layout of release 1.1
-# ------------------------------------------------------------------------------
-
-# The RTL, model, bench and cases of release 1.1 are copied and patched
-# under build/eco1/src, and the cases are generated again from the patched
-# model. The bench faults of 1.1 and of the fix are written for the copy.
-ECO1        := build/eco1
-ECO1_SRC    := $(ECO1)/src
-ECO1_FLOW   := $(ECO1)/flow
-ECO1_INPUTS  = $(RTL_FILES) design.json $(wildcard model/*.py) tb/uci_sd_tb.sv $(sort $(wildcard tests/cases/*.memh tests/cases/*/*.memh tests/bench_faults/*.patch)) $(sort $(wildcard eco/*.patch) $(wildcard eco/faults/*.patch))
-
-eco1-src:
-	$(call stage,eco1_src,$(ECO1_INPUTS),\
-	  rm -rf $(ECO1_SRC) $(ECO1)/faults && mkdir -p $(ECO1_SRC) $(ECO1)/faults && \
-	  cp -r rtl model tb design.json $(ECO1_SRC)/ && mkdir -p $(ECO1_SRC)/tests && cp -r tests/cases $(ECO1_SRC)/tests/ && \
-	  for patch in $(sort $(wildcard eco/*.patch)); do patch -s -p1 -d $(ECO1_SRC) < $$patch || exit 1; done && \
-	  rm -f $(ECO1_SRC)/tests/cases/*.memh && python3 $(ECO1_SRC)/model/gen_cases.py > $(LOGS)/eco1_cases.log && \
-	  for patch in $(sort $(wildcard tests/bench_faults/*.patch)) $(sort $(wildcard eco/faults/*.patch)); do \
-	    sed -E 's#^(---|\+\+\+) (a|b)/#\1 \2/$(ECO1_SRC)/#' $$patch > $(ECO1)/faults/$$(basename $$patch); \
-	  done)
-
-# The patched RTL synthesized again, for equivalence with the fixed netlist
-eco1-synth: eco1-src
-	$(MAKE) BUILD=$(ECO1)/synth RTL_DIR=$(ECO1_SRC)/rtl synth
-
-# The fix on the finished database of release 1.1: spare cells connected,
-# the touched nets routed again, and the database, GDS, netlist and SPEF
-# written. No cell is added, moved or resized.
-eco1-route: finish
-	@mkdir -p $(ECO1_FLOW) $(LOGS)
-	$(call stage,eco1_edit,$(STAMPS)/finish eco/eco1.tcl eco/eco1_spares.txt $(FLOW_COMMON),\
-	  FLOW_BUILD=$(abspath $(ECO1_FLOW)) FLOW_SOURCE=$(abspath $(BUILD)) ECO_STEP=edit $(OPENROAD) -log $(LOGS)/eco1_edit.log eco/eco1.tcl > $(LOGS)/eco1_edit.out 2>&1 || { tail -5 $(LOGS)/eco1_edit.out; false; })
-	$(call stage,eco1_route,$(STAMPS)/eco1_edit eco/eco1.tcl $(FLOW_COMMON),\
-	  FLOW_BUILD=$(abspath $(ECO1_FLOW)) FLOW_SOURCE=$(abspath $(BUILD)) FLOW_THREADS=$(ROUTE_THREADS) ECO_STEP=route openroad -exit -no_init -threads $(ROUTE_THREADS) -log $(LOGS)/eco1_route.log eco/eco1.tcl > $(LOGS)/eco1_route.out 2>&1 || { tail -5 $(LOGS)/eco1_route.out; false; })
-	$(call stage,eco1_outputs,$(STAMPS)/eco1_route eco/eco1_outputs.tcl flow/extract.tcl flow/settings.tcl,\
-	  FLOW_BUILD=$(abspath $(ECO1_FLOW)) FLOW_THREADS=$(THREADS) $(OPENROAD) -log $(LOGS)/eco1_outputs.log eco/eco1_outputs.tcl > $(LOGS)/eco1_outputs.out 2>&1 || { tail -5 $(LOGS)/eco1_outputs.out; false; })
-
-# Hand-off views of the fixed layout, one session per corner as for 1.1
-eco1-views: eco1-route
-	$(call stage,eco1_views,$(STAMPS)/eco1_outputs flow/views.tcl flow/netlist.tcl flow/settings.tcl constraints/uci_sd.sdc,\
-	  pids=""; \
-	  for session in $(VIEW_CORNERS) shift; do \
-	    if [ $$session = shift ]; then corner=ss; mode=shift; else corner=$$session; mode=func; fi; \
-	    FLOW_BUILD=$(abspath $(ECO1_FLOW)) FLOW_THREADS=2 VIEW_CORNER=$$corner VIEW_MODE=$$mode openroad -exit -no_init -threads 2 -log $(LOGS)/eco1_views_$$session.log \
-	      flow/views.tcl > $(LOGS)/eco1_views_$$session.out 2>&1 & pids="$$pids $$!"; \
-	  done; \
-	  status=0; \
-	  for pid in $$pids; do wait $$pid || status=1; done; \
-	  [ $$status -eq 0 ])
-
-# Used spares against the plan's list, and every rule of release 1.1 on a
-# copy with the used spares returned to their ties
-eco1-check-floorplan:
-	CHECK_DB=$(ECO1_FLOW)/final.odb SPARE_LIST=eco/eco1_spares.txt $(OPENROAD) -log $(LOGS)/eco1_check_floorplan.log eco/check_spares.tcl
-
-# The same check on copies with an unlisted spare in use, a listed output
-# with one more load, and a list short of one spare, which it must refuse
-eco1-test-check-spares:
-	eco/check_spares_fault.sh $(ECO1_FLOW)/final.odb
-
-# The abstract and timing models of release 1.2, kept in eco/views
-eco1-release-views: eco1-views
-	@mkdir -p eco/views
-	for file in $(RELEASE_VIEWS); do cp $(ECO1_FLOW)/$$file eco/views/$$file; done
-
-# Sign-off of release 1.2, then the project's checks on its layout: clocks,
-# utilization, SLVT share, spares, scan shift, the four-state run of the
-# patched RTL, the models, the two-copy checks and the base layers against
-# release 1.1. Every check runs, and the target fails if any of them failed.
-eco1-signoff: eco1-synth eco1-views
-	@status=0; \
-	signoff run signoff/uci_sd_eco1.toml || status=1; \
-	SCRIPT_ARGS="$(ECO1_FLOW)/final.odb" $(OPENROAD) -log $(LOGS)/eco1_check_clocks.log scripts/check_clocks.tcl || status=1; \
-	SCRIPT_ARGS="$(ECO1_FLOW)/final.odb 55 57" $(OPENROAD) -log $(LOGS)/eco1_utilization.log scripts/utilization.tcl || status=1; \
-	SCRIPT_ARGS="$(ECO1_FLOW)/final.odb" $(OPENROAD) -log $(LOGS)/eco1_slvt_share.log scripts/slvt_share.tcl || status=1; \
-	$(MAKE) eco1-check-floorplan || status=1; \
-	$(MAKE) eco1-test-check-spares || status=1; \
-	tests/scan/run.sh $(ECO1_FLOW)/final.odb $(ECO1)/scan || status=1; \
-	FOURSTATE_RTL=$(ECO1_SRC)/rtl FOURSTATE_OUT=$(abspath $(ECO1))/fourstate tests/fourstate/run.sh || status=1; \
-	for corner in $(VIEW_CORNERS); do \
-	  SCRIPT_ARGS="$(ECO1_FLOW) $$corner" $(OPENROAD) -log $(LOGS)/eco1_check_models_$$corner.log scripts/check_models.tcl || status=1; \
-	done; \
-	SCRIPT_ARGS="$(ECO1_FLOW)" $(OPENROAD) -log $(LOGS)/eco1_check_abutted.log scripts/check_abutted.tcl || status=1; \
-	SCRIPT_ARGS="$(ECO1_FLOW)" $(OPENROAD) -log $(LOGS)/eco1_check_flat.log scripts/check_flat.tcl || status=1; \
-	python3 scripts/gds_layers.py $(BUILD)/final.gds $(ECO1_FLOW)/final.gds || status=1; \
-	exit $$status
-
-# Release run of the fix on the built layout. Four cores at a time, because
-# each of the 19 faults builds the bench again beside sign-off's own 8 GB, and
-# at every core the machine ran out of memory. Its own folder keeps the
-# sign-off run's reports.
-eco1-release: eco1-synth eco1-views
-	signoff run signoff/uci_sd_eco1.toml --release -j 4 --out build/signoff/uci_sd_eco1_release
-
-eco1-ci-sources: eco1-src
-	signoff run signoff/uci_sd_eco1.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_eco1
-
-# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
@@ -263,8 +165,14 @@ signoff: views
 	tests/scan/run.sh $(FINAL) || status=1; \
 	tests/fourstate/run.sh || status=1; \
 	$(MAKE) check-models || status=1; \
-	$(MAKE) eco1-signoff || status=1; \
 	exit $$status
+
+# Release run on the built layout, which plants every bench fault. Four cores
+# at a time, because each fault builds the bench again beside sign-off's own
+# 8 GB, and at every core the machine ran out of memory. Its own folder keeps
+# the sign-off run's reports.
+release: views
+	signoff run signoff/uci_sd.toml --release -j 4 --out build/signoff/uci_sd_release
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -291,9 +199,8 @@ test-check-floorplan:
 # Sign-off of the sources (bench, mutants and coverage), and beside it the
 # flow through scan stitching with its own stops (names that match nothing,
 # unconstrained endpoints, macros, supplies), the early sign-off of that
-# database and the floorplan rules. The sources of release 1.2, patched in
-# build/eco1, are signed off the same way. The parts share no files, so they
-# run side by side. CI builds in its own folder and places without timing
+# database and the floorplan rules. The parts share no files, so they run
+# side by side. CI builds in its own folder and places without timing
 # weights to keep within its time.
 CI_FLOW := BUILD=build/ci/flow PLACE_TIMING=0
 
@@ -311,11 +218,9 @@ ci:
 	@mkdir -p build/ci
 	@status=0; \
 	$(MAKE) ci-sources > build/ci/sources.log 2>&1 & sources=$$!; \
-	$(MAKE) eco1-ci-sources > build/ci/sources_eco1.log 2>&1 & sources_eco1=$$!; \
 	$(MAKE) ci-flow || status=1; \
 	wait $$sources || status=1; \
-	wait $$sources_eco1 || status=1; \
-	cat build/ci/sources.log build/ci/sources_eco1.log; \
+	cat build/ci/sources.log; \
 	exit $$status
 
 clean:
