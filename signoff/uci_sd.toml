@@ -231,6 +231,37 @@ patch   = "tests/bench_faults/reset_hold_core.patch"
 fails   = "bench:run/test=reset_core"
 release = true
 
+# Result bit 47 against the model, passing words and the ID after each reset
+[[fault]]
+patch   = "tests/bench_faults/no_leaf_error.patch"
+fails   = "bench:run/test=errors"
+release = true
+
+[[fault]]
+patch   = "tests/bench_faults/no_leaf_passing.patch"
+fails   = "bench:run/test=chain"
+release = true
+
+[[fault]]
+patch   = "tests/bench_faults/id_old.patch"
+fails   = "bench:run/test=apb"
+release = true
+
+[[fault]]
+patch   = "tests/bench_faults/no_leaf_capped.patch"
+fails   = "bench:run/test=capped"
+release = true
+
+[[fault]]
+patch   = "tests/bench_faults/no_leaf_engine.patch"
+fails   = "bench:run/test=capped"
+release = true
+
+[[fault]]
+patch   = "tests/bench_faults/no_leaf_expect.patch"
+fails   = "bench:run/test=special"
+release = true
+
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------

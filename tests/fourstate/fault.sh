@@ -13,7 +13,7 @@ work=$root/build/fourstate_fault
 rm -rf "$work"
 mkdir -p "$work"
 cp -r "$root/rtl" "$work/rtl"
-sed -i "s/  assign rst = ~stage2;/  assign rst = 1'b0;/" "$work/rtl/reset_sync.sv"
+sed -i "s/  assign rst = ~stage3;/  assign rst = 1'b0;/" "$work/rtl/reset_sync.sv"
 grep -q "assign rst = 1'b0;" "$work/rtl/reset_sync.sv" || { echo "fault.sh: patch did not apply"; exit 1; }
 
 if FOURSTATE_RTL=$work/rtl FOURSTATE_OUT=$work/out "$root/tests/fourstate/run.sh" > "$work/run.log" 2>&1; then
