@@ -31,8 +31,7 @@ module occ_loader #(
   output logic [463:0]            row_data,
   input  logic [ENGINES-1:0][1:0] slot_busy,
   input  logic [ENGINES-1:0]      copy_busy,
-  input  logic [ENGINES-1:0]      writes_last,
-  input  logic [ENGINES-1:0]      writes_full,
+  input  logic [ENGINES-1:0]      search_written,
 
   output logic                    error_valid,
   output logic [63:0]             error_data,
@@ -66,8 +65,7 @@ module occ_loader #(
   logic                 consume;
 
   assign port_beat = {occ_tlast, occ_tuser, occ_tdata};
-  // No beat is taken from the synchronizer output on, one cycle before the
-  // loader is reset
+  // No beat while the core reset blocks the port
   assign occ_tready = ready_q & ~port_block;
   assign port_fire = occ_tvalid & occ_tready;
 
@@ -155,8 +153,12 @@ module occ_loader #(
     assign slot1_busy[e] = slot_busy[e][1];
   end
 
+  // A row write can cost a search one cycle. An engine that has taken rows
+  // during its current search gets no other occasion until the search ends,
+  // so rows of at most one occasion, 32 writes, meet one search, however
+  // many occasions end early and free their slot.
   assign engine_idle = ~slot0_busy & ~slot1_busy & ~copy_busy;
-  assign engine_open = ~(slot0_busy & slot1_busy) & ~copy_busy;
+  assign engine_open = ~(slot0_busy & slot1_busy) & ~copy_busy & ~search_written;
 
   // Lowest-numbered match, found by a downward loop
   always_comb begin
@@ -203,26 +205,13 @@ module occ_loader #(
   logic [3:0]  occ_k;
   logic [15:0] occ_tag;
 
-  logic [ENGINES-1:0] chosen_select;
-  logic [ENGINES-1:0] occ_select;
-
   assign k_good = (beat_k >= 4'd3) & (beat_k <= 4'd11);
 
   // After a start the next assignment waits three cycles, until the engine's
   // busy flags show the new occasion.
   assign slot_ready = open_found & (settle == 2'd0);
 
-  // An engine takes at most 32 row writes during one search. Occasions that
-  // end early free their slot at once, so without this hold any number of
-  // them could write into the free slot of a searching engine and stretch
-  // its search. A write still in flight counts against the limit.
-  logic [ENGINES-1:0] write_stop;
-  logic               rows_held;
-
-  assign write_stop = writes_full | (writes_last & row_write);
-  assign rows_held = ~expect_first & ~dropping & occ_has_slot & |(write_stop & occ_select);
-
-  assign consume = main_valid & ~error_valid & ~rows_held & (~expect_first | dropping | ~k_good | slot_ready);
+  assign consume = main_valid & ~error_valid & (~expect_first | dropping | ~k_good | slot_ready);
 
   assign first_beat = consume & expect_first & ~dropping;
   assign body_beat = consume & ~expect_first & ~dropping;
@@ -348,6 +337,9 @@ module occ_loader #(
   // ---------------------------------------------------------------------------
   // Engine strobes
   // ---------------------------------------------------------------------------
+
+  logic [ENGINES-1:0] chosen_select;
+  logic [ENGINES-1:0] occ_select;
 
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin

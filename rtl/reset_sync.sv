@@ -6,7 +6,7 @@
 module reset_sync (
   input  logic clk,
   input  logic reset_n,
-  output logic rst_early,
+  output logic port_block,
   output logic rst
 );
 
@@ -22,10 +22,10 @@ module reset_sync (
     stage3 <= stage2;
   end
 
-  // The logic takes its reset one cycle after the synchronizer output, so
-  // ports blocked by that output take no transfer at the edge that resets
-  // the logic behind them.
-  assign rst_early = ~stage2;
+  // The logic takes its reset one cycle after the synchronizer output. The
+  // ports are blocked from that output until the logic has left reset, so
+  // no port takes a transfer at an edge that resets the logic behind it.
+  assign port_block = ~(stage2 & stage3);
   assign rst = ~stage3;
 
 endmodule

@@ -104,8 +104,7 @@ module result_chain #(
   logic        skid_load;
   logic        skid_valid_next;
 
-  // The ports take and offer no word from the synchronizer output on, one
-  // cycle before the stage is reset
+  // No word taken or offered while the core reset blocks the ports
   assign chain_in_ready = passing_turn & ~port_block;
   assign passing_fire = chain_in_ready & chain_in_valid;
   assign local_waiting = |local_valid;

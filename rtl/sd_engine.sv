@@ -26,8 +26,7 @@ module sd_engine #(
 
   output logic [1:0]   slot_busy,
   output logic         copy_busy,
-  output logic         writes_last,
-  output logic         writes_full,
+  output logic         search_written,
 
   output logic         table_request,
   output logic [7:0]   table_address,
@@ -264,19 +263,14 @@ module sd_engine #(
 
   assign searching = search_pending | ctrl_searching;
 
-  // Row writes taken during the current search
-  logic [5:0] search_writes;
-
+  // A row written into the other slot during the current search
   always_ff @(posedge clk) begin
     if (rst | ~searching) begin
-      search_writes <= '0;
-    end else if (row_write & ~search_writes[5]) begin
-      search_writes <= search_writes + 6'd1;
+      search_written <= 1'b0;
+    end else if (row_write) begin
+      search_written <= 1'b1;
     end
   end
-
-  assign writes_last = search_writes[5] | (&search_writes[4:0]);
-  assign writes_full = search_writes[5];
 
   // ---------------------------------------------------------------------------
   // Search control

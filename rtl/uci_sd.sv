@@ -44,7 +44,7 @@ module uci_sd #(
   // ---------------------------------------------------------------------------
 
   logic rst;
-  logic rst_early;
+  logic port_block;
   logic presetn_sampled;
   logic apb_reset_hold;
   logic apb_reset_pclk_sync;
@@ -53,10 +53,10 @@ module uci_sd #(
   logic pclk_reset_done_sync;
 
   reset_sync u_core_reset_sync (
-    .clk       (clk_core),
-    .reset_n   (rst_core_n),
-    .rst_early (rst_early),
-    .rst       (rst)
+    .clk        (clk_core),
+    .reset_n    (rst_core_n),
+    .port_block (port_block),
+    .rst        (rst)
   );
 
   sync_2ff u_presetn_sync (
@@ -116,8 +116,7 @@ module uci_sd #(
   logic [463:0]             row_data;
   logic [ENGINES-1:0][1:0]  slot_busy;
   logic [ENGINES-1:0]       copy_busy;
-  logic [ENGINES-1:0]       writes_last;
-  logic [ENGINES-1:0]       writes_full;
+  logic [ENGINES-1:0]       search_written;
   logic                     error_valid;
   logic [63:0]              error_data;
   logic                     error_ready;
@@ -130,7 +129,7 @@ module uci_sd #(
   ) u_loader (
     .clk               (clk_core),
     .rst               (rst),
-    .port_block        (rst_early),
+    .port_block        (port_block),
     .scan_en           (scan_en),
     .occ_tdata         (occ_tdata),
     .occ_tuser         (occ_tuser),
@@ -151,8 +150,7 @@ module uci_sd #(
     .row_data          (row_data),
     .slot_busy         (slot_busy),
     .copy_busy         (copy_busy),
-    .writes_last       (writes_last),
-    .writes_full       (writes_full),
+    .search_written    (search_written),
     .error_valid       (error_valid),
     .error_data        (error_data),
     .error_ready       (error_ready),
@@ -198,8 +196,7 @@ module uci_sd #(
       .row_data      (row_data),
       .slot_busy     (slot_busy[e]),
       .copy_busy     (copy_busy[e]),
-      .writes_last   (writes_last[e]),
-      .writes_full   (writes_full[e]),
+      .search_written (search_written[e]),
       .table_request (table_request[e]),
       .table_address (table_address[e]),
       .table_grant   (table_grant[e]),
@@ -254,7 +251,7 @@ module uci_sd #(
   ) u_chain (
     .clk             (clk_core),
     .rst             (rst),
-    .port_block      (rst_early),
+    .port_block      (port_block),
     .scan_en         (scan_en),
     .chain_in_data   (chain_in_data),
     .chain_in_valid  (chain_in_valid),
