@@ -594,6 +594,28 @@ def set_empty_leaf():
     return case_set
 
 
+def late_rows_table():
+    """Table whose K = 9 levels 0 to 7 complete no row and level 8 completes all 32.
+
+    Every K = 9 search then issues 64 rows at each node of level 8 and runs to the cap."""
+    table = list(TABLE)
+    base = model.table_base(9)
+    for level in range(8):
+        table[base + model.MASK_OFFSET + level] = 0
+    table[base + model.MASK_OFFSET + 8] = (1 << model.ROWS) - 1
+    return table
+
+
+LATE_ROWS_TABLE = late_rows_table()
+
+
+def set_late_rows():
+    case_set = CaseSet("late_rows", 1119, folder="late_rows", table=LATE_ROWS_TABLE)
+    for _ in range(3):
+        case_set.add_drawn(9, noise=case_set.rng.uniform(0.3, 1.5), accept=capped)
+    return case_set
+
+
 # Sets with an APB write that meets their searches. The bench accepts the result
 # with the value before the write or with the value written, so each occasion
 # must give a different result with the two.
@@ -855,6 +877,7 @@ def check_set(case_set, result):
         "ties": count == 0,
         "errors": result.errors == 10 and result.dropped == 5,
         "empty_leaf": count == 3 and len(searched) == 9,
+        "late_rows": count == 3 == len(searched),
         "table_write": count == 0 and len(searched) == 4,
         "radius_write": count == 0 and len(searched) == 6,
         "cap_write": count == 0 and len(searched) == 6,
@@ -874,14 +897,15 @@ def check_set(case_set, result):
 
 SETS = [set_k_all, set_capped, set_cap_small, set_cap_edge, set_cap_end, set_cap_zero, set_ties,
         set_prune_all, set_prune_small, set_saturate, set_errors, set_workload, set_sparse, set_empty_leaf,
-        set_table_write, set_radius_write, set_cap_write, set_no_leaf]
+        set_late_rows, set_table_write, set_radius_write, set_cap_write, set_no_leaf]
 
 
 def main():
     os.makedirs(CASES, exist_ok=True)
     # A set with a table of its own goes in a folder beside that table, which is
     # where the model's case set reader looks for it
-    written = [write_table(TABLE), write_table(EMPTY_LEAF_TABLE, os.path.join(CASES, "empty_leaf"))]
+    written = [write_table(TABLE), write_table(EMPTY_LEAF_TABLE, os.path.join(CASES, "empty_leaf")),
+               write_table(LATE_ROWS_TABLE, os.path.join(CASES, "late_rows"))]
 
     print(f"{'set':12s} {'occ':>4s} {'beats':>6s} {'capped':>7s} {'uncapped':>9s} {'errors':>7s} "
           f"{'dropped':>8s} {'cap':>5s}  search cycles")

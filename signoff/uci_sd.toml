@@ -262,6 +262,23 @@ patch   = "tests/bench_faults/no_leaf_expect.patch"
 fails   = "bench:run/test=special"
 release = true
 
+# Turns at the chain stage, the ports during a core reset, and the row writes
+# that meet one search
+[[fault]]
+patch   = "tests/bench_faults/turns_local_first.patch"
+fails   = "bench:run/test=chain"
+release = true
+
+[[fault]]
+patch   = "tests/bench_faults/reset_ports_late.patch"
+fails   = "bench:run/test=reset_core"
+release = true
+
+[[fault]]
+patch   = "tests/bench_faults/rows_unlimited.patch"
+fails   = "bench:run/test=capped_load"
+release = true
+
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------

@@ -40,6 +40,7 @@ module uci_sd_tb;
   localparam int SEND_BAD_K      = 1;
   localparam int SEND_EARLY_LAST = 2;
   localparam int SEND_NO_LAST    = 3;
+  localparam int SEND_ONE_BEAT   = 4;
 
   localparam int BEAT_FIRST    = 1;
   localparam int BEAT_UNIT_END = 2;
@@ -411,6 +412,7 @@ module uci_sd_tb;
   int          exp_cycles  [int];
   int          exp_engine  [int];
   logic [63:0] exp_other   [int];
+  logic [63:0] exp_got     [int];
   bit          exp_took_other [int];
   int          next_tag      = 1;
   int          outstanding   = 0;
@@ -475,6 +477,7 @@ module uci_sd_tb;
   int           source_gap_max    = 0;
   bit           source_scramble   = 1'b1;
   bit           stall_check       = 1'b1;
+  bit           stream_direct     = 1'b0;
 
   task automatic retire_beat();
     int tag;
@@ -530,7 +533,8 @@ module uci_sd_tb;
     end
     source_take = 1'b0;
 
-    if (!rst_core_n || source_resets != core_resets) begin
+    // A run that drives the stream port itself keeps it through a reset
+    if (!stream_direct && (!rst_core_n || source_resets != core_resets)) begin
       source_resets = core_resets;
       abandon_occasion();
       occ_tvalid = 1'b0;
@@ -556,7 +560,7 @@ module uci_sd_tb;
       occ_tuser = 20'($urandom);
       occ_tlast = 1'($urandom);
     end
-    source_take = occ_tvalid && occ_tready;
+    source_take = !stream_direct && occ_tvalid && occ_tready;
 
     // Only a first beat may wait, and the beats that the skid buffer took behind it
     if (stall_check && monitors_on && occ_tvalid && !occ_tready && rst_core_n &&
@@ -618,6 +622,11 @@ module uci_sd_tb;
         length = 58;
         expected = error_result(tag, k);
       end
+      SEND_ONE_BEAT: begin
+        k = argument;
+        length = 1;
+        expected = error_result(tag, k);
+      end
       default: begin
       end
     endcase
@@ -653,7 +662,7 @@ module uci_sd_tb;
       if (kind == SEND_AS_IS && b >= lib_length[occasion] - lib_dropped[occasion]) begin
         flags |= BEAT_JUNK;
       end
-      if (kind == SEND_EARLY_LAST) begin
+      if (kind == SEND_EARLY_LAST || kind == SEND_ONE_BEAT) begin
         beat[276] = (b == length - 1);
       end
       if (kind == SEND_NO_LAST) begin
@@ -750,11 +759,13 @@ module uci_sd_tb;
 
   int          out_ready_mode    = 0;
   int          out_ready_percent = 50;
+  int          out_ready_period  = 15;
   bit          out_last_valid    = 1'b0;
   bit          out_last_ready    = 1'b0;
   logic [63:0] out_last_data     = '0;
   int          out_last_resets   = 0;
   int          out_kinds [$];
+  bit          out_passing_waits [$];
 
   task automatic take_local(input logic [63:0] word, input longint cycle);
     int tag;
@@ -802,6 +813,7 @@ module uci_sd_tb;
     exp_state[tag]  = TAG_RECEIVED;
     exp_result[tag] = cycle;
     exp_engine[tag] = engine;
+    exp_got[tag]    = word;
     outstanding--;
     count_sent++;
     if (word[39]) begin
@@ -884,10 +896,13 @@ module uci_sd_tb;
     case (out_ready_mode)
       0: chain_out_ready = 1'b1;
       1: chain_out_ready = ($urandom_range(0, 99) < out_ready_percent);
+      3: chain_out_ready = (core_cycle % out_ready_period) == 0;
       default: chain_out_ready = 1'b0;
     endcase
 
+    // Each word that leaves is logged with whether a passing word waited on chain_in
     if (monitors_on && chain_out_valid && chain_out_ready) begin
+      out_passing_waits.push_back(chain_in_valid);
       if (chain_out_data[63]) begin
         out_kinds.push_back(1);
         take_passing(chain_out_data, core_cycle + 1);
@@ -2141,10 +2156,11 @@ module uci_sd_tb;
 
   // Copies on two engines close together. Engine 0 holds a K = 9 search and a
   // waiting occasion, engines 1 and 2 a K = 9 search each. A K = 11 occasion
-  // ended on its third beat goes to engine 1, and the search on engine 0 ends
-  // near the next first beat, which the gap moves. The next occasion goes to
-  // engine 0 once that slot is free, else to engine 1, and never to engine 2,
-  // which only a copy still running on engine 1 would allow.
+  // ended on its second beat, before any row is written, goes to engine 1, so
+  // engine 1 stays open. The search on engine 0 ends near the next first beat,
+  // which the gap moves. The next occasion goes to engine 0 once that slot is
+  // free, else to engine 1, and never to engine 2, which only a copy still
+  // running on engine 1 would allow.
   task automatic copies_at_two_engines();
     int short_one;
     int eleven;
@@ -2161,7 +2177,7 @@ module uci_sd_tb;
     end
     source_gap_max = 0;
     out_ready_mode = 0;
-    lowest_gap = '{18, 12};
+    lowest_gap = '{19, 14};
 
     // Second variant: two short K = 11 occasions back to back before the next one
     for (int variant = 0; variant < 2; variant++) begin
@@ -2178,9 +2194,9 @@ module uci_sd_tb;
         tags[1] = send_tracked(other_nine, SEND_AS_IS, 0, 0);
         tags[2] = send_tracked(other_nine, SEND_AS_IS, 0, 0);
         tags[3] = send_tracked(short_one, SEND_AS_IS, 0, 0);
-        void'(send_tracked(eleven, SEND_EARLY_LAST, 2, gap));
+        void'(send_tracked(eleven, SEND_EARLY_LAST, 1, gap));
         if (variant == 1) begin
-          void'(send_tracked(eleven, SEND_EARLY_LAST, 2, 0));
+          void'(send_tracked(eleven, SEND_EARLY_LAST, 1, 0));
         end
         next_one = send_tracked(short_one, SEND_AS_IS, 0, 0);
         wait_results(20000, 10);
@@ -2209,6 +2225,69 @@ module uci_sd_tb;
       end else begin
         note($sformatf("  first gap with engine 0: %0d; the short occasion before it went to engine 1", first_zero));
       end
+    end
+  endtask
+
+  // Local and passing results both waiting while the output takes one word in
+  // every 15 cycles. One-beat occasions with a bad K keep an error result
+  // waiting, and chain_in offers a word in every cycle. At most two local
+  // results may leave between two passing words while a passing word waits.
+  localparam int TURN_WORDS = 30;
+
+  task automatic turns_under_slow_output();
+    int    release_index;
+    int    locals_in_row;
+    int    judged;
+    int    local_count;
+    int    passing_count;
+    bit    failed;
+    string order;
+    source_gap_max = 0;
+    out_ready_mode = 2;
+    for (int i = 0; i < TURN_WORDS; i++) begin
+      send_passing(0);
+      void'(send_tracked(set_first["sparse"], SEND_ONE_BEAT, 12 + i % 4));
+    end
+    core_cycles(120);
+    release_index = out_kinds.size();
+    out_ready_mode = 3;
+    wait_results(20000, 20);
+    wait_passing(20000);
+    out_ready_mode = 0;
+
+    locals_in_row = 0;
+    judged = 0;
+    local_count = 0;
+    passing_count = 0;
+    failed = 1'b0;
+    order = "";
+    for (int i = release_index; i < out_kinds.size(); i++) begin
+      order = {order, out_kinds[i] == 0 ? "L" : "P"};
+      if (out_kinds[i] == 1) begin
+        passing_count++;
+        locals_in_row = 0;
+        continue;
+      end
+      local_count++;
+      locals_in_row++;
+      if (out_passing_waits[i]) begin
+        judged++;
+        if (locals_in_row > 2 && !failed) begin
+          failed = 1'b1;
+          fail($sformatf("turns under a slow output: %0d local results in a row while a passing word waited on chain_in (order so far %s)",
+                         locals_in_row, order));
+        end
+      end
+    end
+    note($sformatf("turns under a slow output: order %s", order));
+    note($sformatf("  %0d local results left while a passing word waited", judged));
+    if (local_count != TURN_WORDS || passing_count != TURN_WORDS) begin
+      fail($sformatf("turns under a slow output: %0d local and %0d passing words left chain_out, %0d of each were sent",
+                     local_count, passing_count, TURN_WORDS));
+    end
+    if (judged < TURN_WORDS / 2) begin
+      fail($sformatf("turns under a slow output: only %0d local results left while a passing word waited",
+                     judged));
     end
   endtask
 
@@ -2301,6 +2380,79 @@ module uci_sd_tb;
     if (exp_result[tags[3]] - exp_result[tags[0]] != unheld_spacing) begin
       fail($sformatf("held search: Y left %0d cycles after X, %0d without a hold",
                      exp_result[tags[3]] - exp_result[tags[0]], unheld_spacing));
+    end
+  endtask
+
+  // Early-ended occasions offered back to back while every engine runs a
+  // capped search with one slot free. Each one releases its slot as it ends,
+  // so the free slot of P's engine can be taken again and again during P's
+  // search. The K = 9 table of late_rows completes every row at level 8, so
+  // each K = 9 search issues rows in most cycles and runs to the cap.
+  // Occasion P must leave within 1,100 cycles of its last beat, with the
+  // result that it gives alone, and every early-ended occasion must give its
+  // error result.
+  localparam int     EARLY_ENDS   = 24;
+  localparam longint RETIRE_LIMIT = 1100;
+
+  task automatic capped_under_early_ends();
+    string  name;
+    int     first;
+    int     alone;
+    int     loaded;
+    int     others [2];
+    int     early [$];
+    int     errors;
+    longint alone_span;
+    longint loaded_span;
+    name = "late_rows";
+    load_set(name, "late_rows/");
+    load_table("late_rows/table.memh");
+    loaded_k = 0;
+    load_table_for(name);
+    configure_for(name);
+    first = set_first[name];
+    source_gap_max = 0;
+    out_ready_mode = 0;
+
+    // P alone
+    alone = send_tracked(first, SEND_AS_IS, 0, 0);
+    wait_results(5000, 20);
+    alone_span = exp_result[alone] - exp_last[alone];
+
+    // P on engine 0 and one occasion on each other engine, then the early-ended ones
+    loaded = send_tracked(first, SEND_AS_IS, 0, 0);
+    others[0] = send_tracked(first + 1, SEND_AS_IS, 0, 0);
+    others[1] = send_tracked(first + 2, SEND_AS_IS, 0, 0);
+    for (int i = 0; i < EARLY_ENDS; i++) begin
+      early.push_back(send_tracked(first + i % 3, SEND_EARLY_LAST, 56, 0));
+    end
+    wait_results(20000, 20);
+    loaded_span = exp_result[loaded] - exp_last[loaded];
+
+    if (engine_of(alone) != 0 || engine_of(loaded) != 0 || engine_of(others[0]) != 1 ||
+        engine_of(others[1]) != 2) begin
+      fail($sformatf("capped search under early ends: P alone, P, and the others went to engines %0d %0d %0d %0d, not 0 0 1 2",
+                     engine_of(alone), engine_of(loaded), engine_of(others[0]), engine_of(others[1])));
+    end
+    note($sformatf("capped search under early ends: P left %0d cycles after its last beat alone and %0d under %0d early-ended occasions",
+                   alone_span, loaded_span, EARLY_ENDS));
+    if (loaded_span > RETIRE_LIMIT) begin
+      fail($sformatf("capped search under early ends: P left %0d cycles after its last beat, alone %0d; the limit is %0d",
+                     loaded_span, alone_span, RETIRE_LIMIT));
+    end
+    if (exp_got[loaded][47:0] !== exp_got[alone][47:0]) begin
+      fail($sformatf("capped search under early ends: P gave a result other than alone\n    alone    %s\n    loaded   %s",
+                     result_text(exp_got[alone]), result_text(exp_got[loaded])));
+    end
+    errors = 0;
+    foreach (early[i]) begin
+      if (exp_state[early[i]] == TAG_RECEIVED && exp_got[early[i]][40]) begin
+        errors++;
+      end
+    end
+    if (errors != EARLY_ENDS) begin
+      fail($sformatf("capped search under early ends: %0d error results for %0d early-ended occasions",
+                     errors, EARLY_ENDS));
     end
   endtask
 
@@ -2591,6 +2743,8 @@ module uci_sd_tb;
         fail($sformatf("capped occasion %0d differs alone and under load", i));
       end
     end
+
+    capped_under_early_ends();
     check_counters("after the capped load");
     check_idle_status("after the capped load");
   endtask
@@ -2928,6 +3082,9 @@ module uci_sd_tb;
     check_counters("after the chain traffic");
     check_idle_status("after the chain traffic");
 
+    turns_under_slow_output();
+    check_counters("after the turns under a slow output");
+
     held_search();
     check_counters("after the held search");
     check_idle_status("after the held search");
@@ -3119,6 +3276,170 @@ module uci_sd_tb;
     end
   endfunction
 
+  // Core reset with a beat and a chain word offered in every cycle and
+  // chain_out_ready high, with rst_core_n falling at four points of a clk_core
+  // cycle. The synchronizer output goes active at the second edge after the
+  // fall. From then until the logic leaves reset occ_tready, chain_in_ready
+  // and chain_out_valid must be low, so that no transfer meets an edge that
+  // resets the logic behind a port. Beats and words taken up to the second
+  // edge may be dropped by the reset.
+  localparam int RESET_LOW_EDGES = 6;
+
+  function automatic int edge_count(input longint cycles [$], input longint origin,
+                                    input longint lowest, input longint highest);
+    int count;
+    count = 0;
+    foreach (cycles[i]) begin
+      if (cycles[i] - origin >= lowest && cycles[i] - origin <= highest) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic string edge_list(input longint cycles [$], input longint origin,
+                                      input longint lowest, input longint highest);
+    string text;
+    text = "";
+    foreach (cycles[i]) begin
+      if (cycles[i] - origin >= lowest && cycles[i] - origin <= highest) begin
+        text = {text, $sformatf(" %0d", cycles[i] - origin)};
+      end
+    end
+    return text == "" ? " none" : text;
+  endfunction
+
+  task automatic ports_closed_in_reset();
+    real    fractions [4];
+    longint window_end;
+    fractions = '{0.12, 0.31, 0.58, 0.83};
+    window_end = RESET_LOW_EDGES + 2;
+    source_gap_max = 0;
+    out_ready_mode = 0;
+    foreach (fractions[f]) begin
+      logic [279:0] beat;
+      int           occasion;
+      int           tag;
+      int           index;
+      int           first_word;
+      bit           streaming;
+      bit           taken;
+      longint       fall_cycle;
+      longint       beat_at [$];
+      longint       word_at [$];
+      longint       offer_at [$];
+      string        high;
+      string        problems [$];
+      string        text;
+      occasion = set_first["sparse"] + f;
+      tag = take_tag();
+      first_word = pass_sequence;
+      for (int i = 0; i < 16; i++) begin
+        send_passing(0);
+      end
+      stream_direct = 1'b1;
+      streaming = 1'b1;
+      taken = 1'b0;
+      index = 0;
+      fall_cycle = -1;
+      high = "";
+
+      for (int c = 0; c < 20; c++) begin
+        longint edge_number;
+        @(negedge clk_core);
+        edge_number = fall_cycle < 0 ? -1 : core_cycle - fall_cycle;
+
+        // Levels while the reset holds, from the second edge on
+        if (!rst_core_n && edge_number >= 2 && high == "" &&
+            (occ_tready || chain_in_ready || chain_out_valid)) begin
+          high = $sformatf("after edge %0d occ_tready %0b chain_in_ready %0b chain_out_valid %0b",
+                           edge_number, occ_tready, chain_in_ready, chain_out_valid);
+        end
+        if (chain_out_valid && chain_out_ready) begin
+          offer_at.push_back(core_cycle + 1);
+        end
+
+        // The source abandons the occasion as the reset ends
+        if (edge_number == RESET_LOW_EDGES) begin
+          streaming = 1'b0;
+          occ_tvalid = 1'b0;
+          #0.23;
+          rst_core_n = 1'b1;
+        end
+
+        // Beats of one occasion, the next one after each beat taken
+        if (taken) begin
+          index++;
+        end
+        taken = 1'b0;
+        if (streaming) begin
+          beat = store_beat[lib_first[occasion] + index];
+          if (index == 0) begin
+            beat[271:256] = 16'(tag);
+          end
+          occ_tdata  = beat[255:0];
+          occ_tuser  = beat[275:256];
+          occ_tlast  = beat[276];
+          occ_tvalid = 1'b1;
+          taken = occ_tready;
+          if (taken) begin
+            beat_at.push_back(core_cycle + 1);
+          end
+        end
+
+        // Fall within the next clk_core cycle, at the given fraction after its rising edge
+        if (c == 4) begin
+          #((fractions[f] < 0.5 ? fractions[f] + 0.5 : fractions[f] - 0.5) * core_period);
+          rst_core_n = 1'b0;
+          fall_cycle = core_cycle;
+        end
+      end
+      stream_direct = 1'b0;
+      core_cycles(4);
+      check_id("a core reset with busy ports");
+      wait_passing(2000);
+
+      for (int i = first_word; i < first_word + 16; i++) begin
+        if (pass_taken_at.exists(i)) begin
+          word_at.push_back(pass_taken_at[i]);
+        end
+      end
+      note($sformatf("core reset %0.2f of a cycle after an edge: transfers at edges -1 to %0d after rst_core_n fell: beats%s, chain_in words%s, chain_out words%s",
+                     fractions[f], window_end, edge_list(beat_at, fall_cycle, -1, window_end),
+                     edge_list(word_at, fall_cycle, -1, window_end),
+                     edge_list(offer_at, fall_cycle, -1, window_end)));
+
+      // The stimulus must keep every port busy up to the fall
+      if (edge_count(beat_at, fall_cycle, 0, 0) == 0 || edge_count(word_at, fall_cycle, 0, 0) == 0 ||
+          edge_count(offer_at, fall_cycle, 0, 0) == 0) begin
+        fail($sformatf("core reset %0.2f of a cycle after an edge: the ports were not all busy at the edge before the fall",
+                       fractions[f]));
+      end
+
+      // The logic behind the ports is in reset from edge 3 until two edges after the rise at the least
+      if (edge_count(beat_at, fall_cycle, 3, window_end) > 0) begin
+        problems.push_back({"beats taken at edges", edge_list(beat_at, fall_cycle, 3, window_end)});
+      end
+      if (edge_count(word_at, fall_cycle, 3, window_end) > 0) begin
+        problems.push_back({"chain_in words taken at edges", edge_list(word_at, fall_cycle, 3, window_end)});
+      end
+      if (edge_count(offer_at, fall_cycle, 3, window_end) > 0) begin
+        problems.push_back({"chain_out words given at edges", edge_list(offer_at, fall_cycle, 3, window_end)});
+      end
+      if (high != "") begin
+        problems.push_back(high);
+      end
+      if (problems.size() > 0) begin
+        text = problems[0];
+        for (int i = 1; i < problems.size(); i++) begin
+          text = {text, "; ", problems[i]};
+        end
+        fail($sformatf("core reset %0.2f of a cycle after an edge: ports open after edge 2 of the reset: %s",
+                       fractions[f], text));
+      end
+    end
+  endtask
+
   task automatic run_reset_core();
     logic [31:0] value;
     logic [31:0] earlier;
@@ -3195,6 +3516,10 @@ module uci_sd_tb;
     wait_results(50000);
     wait_passing(5000);
     check_counters("after a reset in chain traffic");
+
+    // Pulses with a beat and a chain word offered in every cycle
+    ports_closed_in_reset();
+    check_counters("after the resets with busy ports");
 
     // Pulses during register writes and reads
     offsets = '{2.3, 9.1, 14.2, 17.9, 21.6, 26.3, 33.7, 41.2, 48.8, 57.4};
