@@ -355,7 +355,73 @@ fault. Two findings were made.
      - The new-path table of the run record of release 1.2, at SS and FF from
        sign-off's extraction
 
-6. Rejected finding
+6. Findings on the mends of release 1.3
+=======================================
+
+Release 1.3 mends three rules at the ports: turns between passing and local
+results at the chain stage, the ready outputs during a core reset, and the
+engine interval when occasions end early (interface reference, sections 5.1
+to 5.3 and 7.1). The plan of the mends was reviewed after a first version
+of the RTL, by reading the requirements with sections 4 and 5 of the
+specification and sections 3, 5 and 7 of the interface reference, and
+working through cases: six copies in a column with a stalled top, reset
+pulses of one to three cycles and one whose first flop resolves late, reset
+release with traffic on every port, the row limit with a waiting result,
+two engines at the limit, one-beat occasions and small caps. The review
+used a small cycle model of the chain rules. Four findings were made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The ports were gated by the synchronizer output, which lifts one
+       cycle before the third flop releases the logic. A two-cycle pulse
+       whose first flop resolves late resets the loader at one edge only,
+       and ``occ_tready`` showed the loader's register in the cycle before
+       it, so a first beat taken there was lost.
+     - high
+     - The ports are gated by the reset of the second or the third flop, so
+       they stay low until the logic has left reset.
+     - Bench ``reset_core``, phase ports closed in reset, for the ports from
+       the fall. A first flop that resolves late is not simulated
+       (verification plan, section 6)
+   * - R2
+     - The first version held the rows of an engine that had taken 32 writes
+       in its search. After an occasion ended early on beat 57 in the free
+       slot of engine 0, the next, well-formed occasion went to engine 0 by
+       rule 2 and stopped after its first row, and the stream with it, for
+       most of a search while the other engines idled.
+     - high
+     - The limit is made at assignment. An engine that has taken a row write
+       during its current search is not open under rule 2 until that search
+       ends, so the loader never stops inside an occasion.
+     - Bench ``capped_load``, phase capped search under early ends
+   * - R3
+     - Six copies whose streams carry back-to-back error occasions keep
+       every stage's local and passing sides waiting. Each stage gives its
+       passing side every other turn, so the lowest copy's local side gets
+       about one output cycle in 32, and a capped result there can wait
+       about 72 cycles, more than the 39 cycles left below 1,100.
+     - medium
+     - None. The chain's bandwidth is shared by the column, and limiting the
+       rate of error results would be a new feature. The specification,
+       section 4.4, states that a wait on the chain adds to the interval.
+     - None
+   * - R4
+     - ``occ_tready`` rising "within two cycles after the case ends" was wrong
+       for the core reset, whose case was stated as the reset being active.
+     - low
+     - The case is stated as the ports being blocked, which ends when the
+       logic has left reset.
+     - Interface reference, section 3.3
+
+7. Rejected finding
 ===================
 
 Binding utilization and skew to the sign-off tool's own figures was considered

@@ -11,9 +11,8 @@ The chain passes through every copy of the macro in a column. An APB3 port on
 ``pclk`` gives access to the configuration registers, the counters and the
 generator table. All core logic runs on ``clk_core``.
 
-This reference describes release 1.2. Release 1.1 differs in two points only:
-result bit 47 reads 0 in every result the macro forms, and ``ID`` reads
-0x53440100. Both releases pass bit 47 of a passing word unchanged.
+This reference describes release 1.3. The integration notes, section 14,
+give how releases 1.1 and 1.2 differ from it at the ports.
 
 2. Ports
 ========
@@ -75,7 +74,7 @@ Every port of the macro is listed below. Directions are seen from the macro.
    * - ``chain_in_ready``
      - out
      - clk_core
-     - Driven from a register
+     - Driven from registers, with no path from an input
    * - ``chain_out_data[63:0]``
      - out
      - clk_core
@@ -83,7 +82,7 @@ Every port of the macro is listed below. Directions are seen from the macro.
    * - ``chain_out_valid``
      - out
      - clk_core
-     - Driven from a register
+     - Driven from registers, with no path from an input
    * - ``chain_out_ready``
      - in
      - clk_core
@@ -126,7 +125,9 @@ Every port of the macro is listed below. Directions are seen from the macro.
      - Scan chain outputs
 
 Every output that is timed against ``clk_core`` or ``pclk`` comes from a
-register. The stream, chain and APB handshakes follow their protocols: a beat
+register. ``occ_tready``, ``chain_in_ready`` and ``chain_out_valid`` are
+gated by the core reset synchronizer, which is a register as well
+(section 7.1). The stream, chain and APB handshakes follow their protocols: a beat
 or word moves in a cycle in which valid and ready are both high, and valid and
 data are held until then.
 
@@ -186,17 +187,19 @@ its own K.
 3.3 Flow control
 ----------------
 
-``occ_tready`` is low in these cases.
+``occ_tready`` is low only in these cases, and rises within two ``clk_core``
+cycles after the case ends.
 
-* A first beat with a good K finds no free slot (section 5.2).
+* A first beat with a good K finds no slot that it may take (section 5.2).
 * An error result of the loader waits to enter the chain.
-* The core logic is in reset, or within three ``clk_core`` cycles of
-  ``rst_core_n`` falling.
+* The core reset blocks the ports, from the second ``clk_core`` edge after
+  ``rst_core_n`` falls until the core logic has left reset (section 7.1).
 
 The loader takes a first beat with a good K no earlier than the fourth
 ``clk_core`` cycle after the previous first beat with a good K, because the
 slot flags of the engines need three cycles to show a new occasion. The
-stream input holds two beats ahead of the loader, so this shows at the port
+stream input holds two beats, the one that the loader is deciding on
+included, so this shows at the port
 only after a one-beat occasion, as one more cycle with ``occ_tready`` low.
 
 The stream source must abandon the current occasion when ``rst_core_n`` is
@@ -207,8 +210,9 @@ as a new occasion.
 4. Result word
 ==============
 
-Each occasion produces exactly one 64-bit result word. Its fields are given in
-the following table.
+Each occasion produces exactly one 64-bit result word, except one whose beats
+are discarded after a missing ``occ_tlast`` (section 3.2), which produces
+none. Its fields are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -270,8 +274,16 @@ empty, so a result that waits for the chain holds back the engine's next
 search but not its loading. ``RADIUS_INIT`` and ``CYCLE_CAP`` are read in the
 cycle before search cycle 1 and kept to the end of the search, so a write
 during a search applies from the next search. The result is written in the
-cycle after the last search cycle. With no wait on the chain, an engine hands
-over from one search to the next in about four cycles.
+cycle after the last search cycle. With no other traffic on the chain, search
+cycle 1 of the next search is the sixth cycle after the last search cycle of
+the previous one.
+
+A row write into an engine's other slot during a search can delay the
+search by one cycle, which is not counted as a search cycle (specification,
+section 4.3). An engine that has taken a row write during its current search
+therefore takes no other occasion until that search ends (section 5.2), so
+the rows of at most one occasion, 32 writes, meet one search, also when
+occasions end early and release their slot (section 3.2).
 
 An occasion is searched with the table words copied into its bank. A table
 write after the copy has ended therefore applies only to occasions that start
@@ -284,9 +296,13 @@ At the first beat of an occasion with a good K the loader chooses the engine
 as follows.
 
 1. The lowest-numbered engine with both slots free and no table copy running.
-2. Otherwise, the lowest-numbered engine with one slot free and no table copy
-   running.
+2. Otherwise, the lowest-numbered engine with one slot free, no table copy
+   running, and no row written during its current search.
 3. Otherwise, ``occ_tready`` stays low until one of the above holds.
+
+The occasion takes slot 0 of that engine if it is free, otherwise slot 1.
+The third condition of rule 2 never applies to well-formed occasions, because
+an occasion loaded during a search keeps its slot until its own search ends.
 
 The loader takes first beats one at a time in stream order, so two occasions
 never compete for a slot in the same cycle. When one slot is left, the next
@@ -296,18 +312,26 @@ ends or an errored occasion releases its slot.
 5.3 Result chain
 ----------------
 
-The chain stage holds one result word. Results from the copy below (passing
-results) and results of this copy (local results) are merged into it.
+The chain stage holds up to two result words, one in its output register and
+one in a skid register that takes a word while the output stalls. Results
+from the copy below (passing results) and results of this copy (local
+results) are merged into it.
 
 * Passing results leave in the order in which they arrived.
-* When a passing and a local result both wait, they take turns.
+* When a passing and a local result both wait, they take turns. A local
+  result taken into the stage gives the next turn to the passing side, which
+  keeps it while a stalled output holds the stage full. A passing turn in
+  which ``chain_in_valid`` is low passes the next turn back to the local
+  side.
+* With no local result waiting, a passing word is taken in every cycle in
+  which the output is free.
 * Local results of the engines and the loader are taken round robin. The order
   of two local results that are ready in the same cycle is free.
 * A word taken from ``chain_in`` on one clock edge is on ``chain_out`` from
   the next edge when the output is free, so each copy adds one register
   stage.
 
-``chain_in_ready`` comes from a register, so ready never ripples through a
+``chain_in_ready`` comes from registers, so ready never ripples through a
 column of copies.
 
 5.4 Concurrent requests
@@ -329,6 +353,14 @@ the requests meet (verification plan, section 3).
        counted as a search cycle.
      - ``capped_load`` (capped results are the same alone and under row
        writes) and ``capped`` (exact capped results)
+   * - Occasions that end early and a searching engine's free slot
+     - An engine that has taken a row write during its search takes no other
+       occasion until the search ends (sections 5.1 and 5.2).
+     - ``capped_load`` (phase capped search under early ends). With a K = 9
+       table whose searches all reach the cap, occasion P runs alone and
+       then with one occasion on each other engine and 24 occasions ended on
+       beat 56. P leaves within 1,100 cycles of its last beat with the result
+       that it has alone, and the 24 error results arrive.
    * - Two occasions loaded in one engine
      - They are searched in the order in which they were loaded (section 5.1).
      - ``workload`` loads both slots of every engine. In every run the
@@ -384,13 +416,16 @@ the requests meet (verification plan, section 3).
    * - Local and passing results waiting together
      - They take turns (section 5.3).
      - ``chain`` (no three results of one kind in a row once the stalled
-       output is released)
+       output is released), and phase turns under a slow output. 30 error
+       results and 30 passing words wait while the output takes one word in
+       15 cycles, and at most two local results leave between two passing
+       words while a passing word waits.
    * - A result waiting for the chain and the engine's next search
      - The search waits until the result has entered the chain stage. Loading
        continues (section 5.1).
      - ``chain`` (phase held search, and ``ENGINE_STATUS`` shows the waiting
-       results). While the chain stage is full, the engine waits and does not
-       search. After the release its capped search gives the exact result and
+       results). While both registers of the chain stage are full, an engine
+       whose result waits does not search. After the release its capped search gives the exact result and
        leaves as long after the held result as without a hold.
    * - Register write and a search starting in the same cycle
      - The search uses the old or the new value, and the order is free.
@@ -425,7 +460,7 @@ the requests meet (verification plan, section 3).
        offsets, a long reset that starts in a table write, accesses during
        the reset)
    * - Core reset and the accesses that follow it
-     - Accepted once the synchronized reset has cleared (section 7.1).
+     - Accepted once the core logic has left reset (section 7.1).
      - ``reset_core`` (an access on every port in the first cycle after the
        reset)
    * - Core reset and a row write or table copy
@@ -435,9 +470,15 @@ the requests meet (verification plan, section 3).
        results on every engine and a table word read back)
    * - Core reset and stream or chain traffic
      - Partial occasions, searches, waiting results and the chain stage's
-       content are dropped (section 7.1).
+       content are dropped. No beat or chain word is taken and no word is
+       offered from the edge at which the synchronizer output becomes active
+       (section 7.1).
      - ``reset_core`` (pulses in the stream and in chain traffic with
-       backpressure, and no dropped result or word comes out afterwards)
+       backpressure, and no dropped result or word comes out afterwards) and
+       phase ports closed in reset. A beat, a chain word and a free output
+       are offered in every cycle while ``rst_core_n`` falls at four points
+       of a cycle, and no transfer is made from the third edge after the
+       fall.
    * - APB reset and an access in progress
      - Section 7.2
      - ``reset_apb`` (pulses during register and table reads and writes, an
@@ -475,7 +516,8 @@ bits 1:0 are ignored.
    * - Address
      - Content
    * - 0x000 to 0x0FF
-     - Registers (section 6.2); unused addresses read 0
+     - Registers (section 6.2). Unused addresses read 0 and ignore writes,
+       without error
    * - 0x100 to 0x3FF
      - Not mapped; the access ends with ``apb_pslverr`` and has no effect
    * - 0x400 to 0x7FF
@@ -502,19 +544,19 @@ core reset.
    * - 0x000
      - ``ID``
      - RO
-     - 0x53440101
-     - Identification (release 1.1 reads 0x53440100)
+     - 0x53440102
+     - Identification
    * - 0x004
      - ``RADIUS_INIT``
      - RW
      - 0x0FFFFFFF
-     - Bits 27:0, initial radius of each search
+     - Bits 27:0, initial radius of each search. Bits 31:28 read 0
    * - 0x008
      - ``CYCLE_CAP``
      - RW
      - 0x00000400
      - Bits 10:0, search cycles per occasion at most. A write whose bits
-       10:0 exceed 1024 stores 1024; bits 31:11 are ignored
+       10:0 exceed 1024 stores 1024. Bits 31:11 are ignored and read 0
    * - 0x00C
      - ``ENGINE_STATUS``
      - RO
@@ -525,7 +567,8 @@ core reset.
      - ``OCC_ACCEPTED``
      - RO
      - 0
-     - First beats accepted, errored occasions included
+     - First beats accepted, errored occasions included, counted when the
+       loader takes the first beat
    * - 0x014
      - ``RESULTS_SENT``
      - RO
@@ -540,7 +583,7 @@ core reset.
      - ``ERRORED_OCCASIONS``
      - RO
      - 0
-     - Error results of the loader
+     - Error results of the loader, counted when the error result is formed
    * - 0x020
      - ``DROPPED_BEATS``
      - RO
@@ -582,9 +625,9 @@ The table is kept through a core reset and is undefined after power-up.
 
 The bridge acts on the access phase (``apb_psel`` and ``apb_penable`` high)
 and always inserts wait states. ``apb_pready`` is high for exactly one
-``pclk`` cycle, which ends the access. A register access typically takes 5 to
-7 ``pclk`` cycles and a table access one more ``clk_core`` cycle for each
-engine that is copying. An access that follows the previous one with no idle
+``pclk`` cycle, which ends the access. A register access takes 5 to 7 ``pclk``
+cycles from the setup phase to the cycle with ``apb_pready`` high, and a table
+access one more ``clk_core`` cycle for each engine that is copying. An access that follows the previous one with no idle
 cycle between them has one more wait state than one that follows an idle
 cycle, because the handshake of the previous access must first return to idle.
 
@@ -594,13 +637,16 @@ cycle, because the handshake of the previous access must first return to idle.
 7.1 Core reset
 --------------
 
-``rst_core_n`` is synchronized into ``clk_core`` by two flops. All core logic
-is reset synchronously while the synchronized reset is active. It must be low
-for at least two ``clk_core`` periods.
+``rst_core_n`` is synchronized into ``clk_core`` by two flops, and a third
+flop gives the reset of the core logic one cycle after the synchronizer
+output. All core logic is reset synchronously while that reset is active.
+``rst_core_n`` must be low for at least two ``clk_core`` periods.
 
-* Within three ``clk_core`` cycles of ``rst_core_n`` falling, and while it
-  stays low, ``occ_tready``, ``chain_in_ready`` and ``chain_out_valid`` are
-  low.
+* ``occ_tready``, ``chain_in_ready`` and ``chain_out_valid`` are low from the
+  second ``clk_core`` edge after ``rst_core_n`` falls (the third when the
+  first flop resolves late) until the core logic has left reset. No port
+  takes or offers a transfer at an edge at which the logic behind it is
+  reset.
 * Searches, partial occasions, waiting results and the chain stage's content
   are dropped. A column's ``rst_core_n`` inputs must therefore be driven
   together.
@@ -620,8 +666,8 @@ for at least two ``clk_core`` periods.
 * The APB side is not reset.
 
 The first beat, chain word or APB access offered in the first cycle after the
-reset ends is accepted as soon as the synchronized reset has cleared, about
-three ``clk_core`` cycles later.
+reset ends is accepted as soon as the core logic has left reset, about four
+``clk_core`` cycles later.
 
 7.2 APB reset
 -------------
@@ -648,4 +694,5 @@ ends of the bridge even when it falls between two ``pclk`` edges.
 The two resets are independent. When they overlap, each part of the macro is
 reset as its own reset gives, and an access in progress gets no response.
 
-Both clocks must run while either reset is applied.
+Both clocks must run while either reset is applied. ``pclk`` may stop
+otherwise while no access is in progress.

@@ -138,14 +138,24 @@ one cycle, and that cycle is not a search cycle. A row write in any other cycle
 delays nothing and the cycle counts. A capped result therefore does not depend
 on other traffic, and the reference model predicts it exactly.
 
+An engine that has taken a row write during its current search is given no
+other occasion until the search ends (interface reference, sections 5.1 and
+5.2). An occasion writes at most 32 rows, so no search is delayed by more
+than 32 row writes, also when occasions end early and release their slot.
+
 4.4 Throughput
 --------------
 
-An engine with an occasion waiting starts it about four cycles after the
-previous search ends, once its result has left for the chain. One occasion
-takes at most 1,024 search cycles, 32 cycles of row writes for the next
-occasion and the hand-over, about 1,060 cycles in all, within the 1,100 cycles
-that the requirements allow.
+An engine with an occasion waiting starts it once its result has left for
+the chain. With no other traffic on the chain, search cycle 1 of the next
+search is the sixth cycle after the last search cycle of the previous one.
+One occasion takes at most 1,024 search cycles, 32 cycles of row writes
+(section 4.3) and the hand-over, 1,061 cycles in all, within the 1,100
+cycles that the requirements allow. This holds for an engine whose next
+occasion is loaded when its search ends and whose result enters the chain
+stage at once. In a column, a result can wait on the chain while the copies
+above send their own results (interface reference, section 5.3), and that
+wait adds to the interval.
 
 5. Structure
 ============
@@ -781,7 +791,9 @@ Release 1.2 adds the ``no_leaf`` flag in result bit 47 and reads ``ID`` as
 the metal layers of release 1.1 with its spare cells. Cells, places, pins,
 outline and clock tree stay those of 1.1. The patch in ``eco/`` gives the same
 change in the RTL, the model and the bench, and ``eco/eco1.tcl`` makes it on
-the finished database of 1.1.
+the finished database of 1.1. This section describes that layout. From
+release 1.3 the flag is formed by the same logic in the RTL, and the layout
+is built anew.
 
 9.2.1 Where the flag is formed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

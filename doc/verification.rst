@@ -103,7 +103,10 @@ ends with ``BENCH PASS`` or ``BENCH FAIL``. All runs together take under
        the results of each engine leave in load order, which every run checks
    * - ``capped_load``
      - The same capped occasions alone and then under full load, with row
-       writes into the searching engines, give identical results
+       writes into the searching engines, give identical results. A capped
+       search leaves within 1,100 cycles of its last beat with the result
+       that it has alone while 24 occasions ended on beat 56 follow it (phase
+       capped search under early ends, set ``late_rows``)
    * - ``special``
      - Ties, an initial radius that prunes everything, saturated rounding,
        and a K = 11 table whose last level completes no row. ``RADIUS_INIT``
@@ -122,7 +125,9 @@ ends with ``BENCH PASS`` or ``BENCH FAIL``. All runs together take under
        order of passing results, turns between passing and local results, no
        loss and no duplicate. A result held behind a full chain stage holds
        back its engine's next search, which afterwards gives the exact capped
-       result with unchanged timing (phase held search)
+       result with unchanged timing (phase held search). Error results and
+       passing words wait together while the output takes one word in 15
+       cycles (phase turns under a slow output)
    * - ``apb``
      - Every register, reset values, ``CYCLE_CAP`` clamp, read-only writes,
        unmapped addresses, table write and read-back, and accesses back to
@@ -135,7 +140,9 @@ ends with ``BENCH PASS`` or ``BENCH FAIL``. All runs together take under
      - ``rst_core_n`` pulses shorter than one ``pclk`` period during stream
        traffic, chain traffic, APB register writes and reads and table
        accesses; the 3-cycle window; an access on every port in the first
-       cycle after the reset ends
+       cycle after the reset ends. A beat, a chain word and a free output are
+       offered in every cycle while ``rst_core_n`` falls at four points of a
+       cycle (phase ports closed in reset)
    * - ``reset_apb``
      - ``presetn`` pulses shorter than one ``pclk`` period during an access,
        and an access in the first cycle after the reset ends. Overlapping
@@ -152,15 +159,10 @@ ends with ``BENCH PASS`` or ``BENCH FAIL``. All runs together take under
      - Occasions spread in time go to all engines; the first occasion after
        reset on every engine; no duplicate result at the end of a burst
 
-4. Bench of release 1.2
+4. Result bit 47 and ID
 =======================
 
-The RTL, model, bench and cases above are those of release 1.1, and
-signoff/uci_sd.toml signs them off. Release 1.2 keeps them and carries its
-changes as patches in ``eco/``, which ``make eco1-src`` applies to a copy in
-build/eco1/src before it generates every case set again from the patched
-model. signoff/uci_sd_eco1.toml signs off that copy. The patches change the
-following.
+Result bit 47 (``no_leaf``) and ``ID`` are checked as follows.
 
 * The model sets result bit 47 when error is 0 and the metric is 0xFFFFFFF,
   so every expected result of every set carries the flag, and its self-test
@@ -178,20 +180,99 @@ following.
   unchanged.
 * ``ID`` is read as the first access after power-up in every run, after each
   core reset, after each pulse of ``reset_core`` and ``reset_apb``, and in the
-  first ``pclk`` cycle after a long core reset, and must read 0x53440101.
+  first ``pclk`` cycle after a long core reset, and must read 0x53440102.
 
-The faults of the fix in eco/faults are each seen to fail the run that the
-configuration names: the flag formed at the local select, so that error
-results carry it (``errors``), bit 47 of passing words forced to 0
-(``chain``), ``ID`` left at 0x53440100 (``apb``), the flag left clear on
-capped searches and engine 1's bit 47 left on its tie (``capped``), and the
-set's expected file with bit 47 clear (``special``). The fault of release 1.1
-that plants a stale expectation in ``radius_write.alt.memh`` is carried as
-the same edit of the regenerated file. The release run of
-signoff/uci_sd_eco1.toml plants all 19 faults, those of 1.1 and of the fix,
-and each was caught (runs/r32).
+No RTL fault is caught by the ``no_leaf`` set alone, because the other sets
+already give results without a leaf. A compare input stuck at 1 shows only on
+a leaf whose other 27 metric bits are all 1, about 2^27, and no case reaches
+such a metric.
 
-Two limits of these tests are known. No RTL fault is caught by the new set
-alone, because the regenerated sets of 1.1 already give results without a
-leaf. A compare input stuck at 1 shows only on a leaf whose other 27 metric
-bits are all 1, about 2^27, and no case reaches such a metric.
+5. Bench faults
+===============
+
+Every concurrent-request, reset and port rule of the bench has a fault in
+tests/bench_faults that turns one of its checks from pass to fail. The
+sign-off configuration plants each of the 23 faults at a release run and
+names the run that must fail. The faults are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 50 22
+
+   * - Patch
+     - Fault
+     - Run
+   * - ``table_collision``, ``arbiter_fixed``, ``counter_lost``
+     - Table write in an engine's cycle, fixed table priority, a lost
+       ``OCC_ACCEPTED`` event
+     - ``apb``
+   * - ``copy_cancel``, ``loader_merge``, ``local_merge``
+     - Copy of an errored occasion not cancelled, error result taken with any
+       local result, every waiting local result taken at once
+     - ``errors``
+   * - ``cap_torn``, ``cap_live``
+     - ``CYCLE_CAP`` stored in two cycles, cap compared with the live register
+     - ``capped``
+   * - ``radius_model``, ``radius_live``
+     - Stale expected results after the ``RADIUS_INIT`` write, radius reloaded
+       until the first leaf
+     - ``special``
+   * - ``reset_overlap``
+     - Core held in reset after an overlap until the APB reset hold clears
+     - ``reset_apb``
+   * - ``reset_hold_core``
+     - Core reset also sets the APB reset hold, so an access during it ends
+       without ``apb_pslverr``
+     - ``reset_core``
+   * - ``held_search``
+     - A search starts while the engine's result waits
+     - ``chain``
+   * - ``load_order``
+     - Slot 0 searched first when both slots are loaded
+     - ``workload``
+   * - ``no_leaf_error``, ``no_leaf_passing``, ``id_old``
+     - Bit 47 formed at the local select, bit 47 of passing words forced to
+       0, ``ID`` of release 1.2
+     - ``errors``, ``chain``, ``apb``
+   * - ``no_leaf_capped``, ``no_leaf_engine``, ``no_leaf_expect``
+     - Bit 47 clear on capped searches, engine 1's bit 47 left on its tie,
+       expected bit 47 clear
+     - ``capped``, ``capped``, ``special``
+   * - ``turns_local_first``
+     - A waiting local result takes every turn of the chain stage
+     - ``chain``
+   * - ``reset_ports_late``
+     - The ports are blocked by the logic's reset, one edge late
+     - ``reset_core``
+   * - ``rows_unlimited``
+     - An engine that took row writes during its search stays open to
+       occasions that end early
+     - ``capped_load``
+
+The three faults at the end of the table give the behaviour of release 1.2.
+On the RTL of release 1.2 the new phases fail with these first lines.
+
+.. code-block:: text
+
+   CHECK FAILED (chain): turns under a slow output: 3 local results in a row
+   while a passing word waited on chain_in (order so far PPLLL)
+   CHECK FAILED (reset_core): core reset 0.12 of a cycle after an edge: ports
+   open after edge 2 of the reset: beats taken at edges 3; chain_in words
+   taken at edges 3; chain_out words given at edges 3
+   CHECK FAILED (capped_load): capped search under early ends: P left 1504
+   cycles after its last beat, alone 1032; the limit is 1100
+
+6. Limits of the checks
+=======================
+
+* Turns under a slow output bound runs of local results only. The waiting
+  local results come from the loader, with no engine result among them.
+* Ports closed in reset checks the port levels only while ``rst_core_n`` is
+  low. The cycles after it rises rest on the check of the first access after
+  the reset. The simulation never lets the first synchronizer flop resolve
+  late, so the third-edge case of interface reference 7.1 is not exercised.
+* Capped search under early ends cannot see at the ports which engine took
+  each occasion that ended early.
+* ``model/test_model.py`` does not read the case sets in folders of their own
+  (``empty_leaf``, ``late_rows``). ``model/uci_sd_model.py --check`` passes on
+  them.
