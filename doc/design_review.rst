@@ -388,9 +388,9 @@ used a small cycle model of the chain rules. Four findings were made.
      - high
      - The ports are gated by the reset of the second or the third flop, so
        they stay low until the logic has left reset.
-     - Bench ``reset_core``, phase ports closed in reset, for the ports from
-       the fall. A first flop that resolves late is not simulated
-       (verification plan, section 6)
+     - Bench ``reset_core``, phase ports closed in reset, with pulses low at
+       one clock edge only, which stand in for a first flop that resolves
+       late (fault ``reset_ports_early``)
    * - R2
      - The first version held the rows of an engine that had taken 32 writes
        in its search. After an occasion ended early on beat 57 in the free

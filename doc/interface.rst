@@ -477,8 +477,9 @@ the requests meet (verification plan, section 3).
        backpressure, and no dropped result or word comes out afterwards) and
        phase ports closed in reset. A beat, a chain word and a free output
        are offered in every cycle while ``rst_core_n`` falls at four points
-       of a cycle, and no transfer is made from the third edge after the
-       fall.
+       of a cycle, and in pulses low at one clock edge only, which stand in
+       for a first flop that resolves late. No transfer is made from the
+       third edge after the fall until the logic has left reset.
    * - APB reset and an access in progress
      - Section 7.2
      - ``reset_apb`` (pulses during register and table reads and writes, an

@@ -142,7 +142,8 @@ ends with ``BENCH PASS`` or ``BENCH FAIL``. All runs together take under
        accesses; the 3-cycle window; an access on every port in the first
        cycle after the reset ends. A beat, a chain word and a free output are
        offered in every cycle while ``rst_core_n`` falls at four points of a
-       cycle (phase ports closed in reset)
+       cycle, and in pulses low at one clock edge only (phase ports closed
+       in reset)
    * - ``reset_apb``
      - ``presetn`` pulses shorter than one ``pclk`` period during an access,
        and an access in the first cycle after the reset ends. Overlapping
@@ -192,7 +193,7 @@ such a metric.
 
 Every concurrent-request, reset and port rule of the bench has a fault in
 tests/bench_faults that turns one of its checks from pass to fail. The
-sign-off configuration plants each of the 23 faults at a release run and
+sign-off configuration plants each of the 24 faults at a release run and
 names the run that must fail. The faults are listed in the following table.
 
 .. list-table::
@@ -244,12 +245,17 @@ names the run that must fail. The faults are listed in the following table.
    * - ``reset_ports_late``
      - The ports are blocked by the logic's reset, one edge late
      - ``reset_core``
+   * - ``reset_ports_early``
+     - The ports are blocked by the synchronizer output alone and open one
+       cycle before the logic's last reset edge
+     - ``reset_core``
    * - ``rows_unlimited``
      - An engine that took row writes during its search stays open to
        occasions that end early
      - ``capped_load``
 
-The three faults at the end of the table give the behaviour of release 1.2.
+``turns_local_first``, ``reset_ports_late`` and ``rows_unlimited`` give the
+behaviour of release 1.2.
 On the RTL of release 1.2 the new phases fail with these first lines.
 
 .. code-block:: text
@@ -267,10 +273,12 @@ On the RTL of release 1.2 the new phases fail with these first lines.
 
 * Turns under a slow output bound runs of local results only. The waiting
   local results come from the loader, with no engine result among them.
-* Ports closed in reset checks the port levels only while ``rst_core_n`` is
-  low. The cycles after it rises rest on the check of the first access after
-  the reset. The simulation never lets the first synchronizer flop resolve
-  late, so the third-edge case of interface reference 7.1 is not exercised.
+* Ports closed in reset checks the port levels until the logic has left
+  reset, after pulses low at six clock edges and at one. A flop cannot
+  resolve late in simulation, so three pulses that are low at one edge only,
+  below the two-period minimum, give the synchronizer the input of a
+  two-period pulse whose fall the first flop resolves late. Only these
+  pulses catch ``reset_ports_early``.
 * Capped search under early ends cannot see at the ports which engine took
   each occasion that ended early.
 * ``model/test_model.py`` does not read the case sets in folders of their own

@@ -275,6 +275,11 @@ fails   = "bench:run/test=reset_core"
 release = true
 
 [[fault]]
+patch   = "tests/bench_faults/reset_ports_early.patch"
+fails   = "bench:run/test=reset_core"
+release = true
+
+[[fault]]
 patch   = "tests/bench_faults/rows_unlimited.patch"
 fails   = "bench:run/test=capped_load"
 release = true

@@ -3277,12 +3277,15 @@ module uci_sd_tb;
   endfunction
 
   // Core reset with a beat and a chain word offered in every cycle and
-  // chain_out_ready high, with rst_core_n falling at four points of a clk_core
-  // cycle. The synchronizer output goes active at the second edge after the
-  // fall. From then until the logic leaves reset occ_tready, chain_in_ready
-  // and chain_out_valid must be low, so that no transfer meets an edge that
-  // resets the logic behind a port. Beats and words taken up to the second
-  // edge may be dropped by the reset.
+  // chain_out_ready high. Counting the first clk_core edge after the fall as
+  // edge 1, a pulse low at edges 1 to n gives the synchronizer output after
+  // edges 2 to n + 1 and the reset of the logic after edges 3 to n + 2, so
+  // the logic takes its reset values at edges 4 to n + 3. occ_tready,
+  // chain_in_ready and chain_out_valid must be low after edges 2 to n + 2,
+  // so that no transfer meets an edge that resets the logic behind a port.
+  // Beats and words taken up to edge 2 may be dropped by the reset. With
+  // n = 1 the synchronizer output is inactive again after edge 3, while the
+  // logic still takes its only reset at edge 4.
   localparam int RESET_LOW_EDGES = 6;
 
   function automatic int edge_count(input longint cycles [$], input longint origin,
@@ -3309,134 +3312,174 @@ module uci_sd_tb;
     return text == "" ? " none" : text;
   endfunction
 
+  // rst_core_n falls fall_phase of a cycle after a rising clk_core edge and
+  // rises rise_phase of a cycle after edge low_edges. The source holds a beat
+  // of one occasion on the stream port until the logic has left reset.
+  task automatic pulse_with_busy_ports(input int occasion, input real fall_phase,
+                                       input int low_edges, input real rise_phase);
+    logic [279:0] beat;
+    int           tag;
+    int           index;
+    int           first_word;
+    int           sampled_low;
+    bit           streaming;
+    bit           taken;
+    longint       fall_cycle;
+    longint       closed_end;
+    longint       reset_end;
+    longint       window_end;
+    real          start;
+    real          fall_at;
+    real          rise_at;
+    longint       beat_at [$];
+    longint       word_at [$];
+    longint       offer_at [$];
+    string        name;
+    string        high;
+    string        problems [$];
+    string        text;
+    name = $sformatf("core reset low at %0d edge(s), falling %0.2f and rising %0.2f of a cycle after an edge",
+                     low_edges, fall_phase, rise_phase);
+    closed_end = low_edges + 2;
+    reset_end = low_edges + 3;
+    window_end = reset_end + 2;
+    tag = take_tag();
+    first_word = pass_sequence;
+    for (int i = 0; i < 16; i++) begin
+      send_passing(0);
+    end
+    stream_direct = 1'b1;
+    streaming = 1'b1;
+    taken = 1'b0;
+    index = 0;
+    sampled_low = 0;
+    fall_cycle = -1;
+    high = "";
+
+    for (int c = 0; c < 20; c++) begin
+      longint edge_number;
+      @(negedge clk_core);
+      start = $realtime;
+      edge_number = fall_cycle < 0 ? -1 : core_cycle - fall_cycle;
+      if (edges_low > 0) begin
+        sampled_low++;
+      end
+
+      // Closed port levels
+      if (edge_number >= 2 && edge_number <= closed_end && high == "" &&
+          (occ_tready || chain_in_ready || chain_out_valid)) begin
+        high = $sformatf("after edge %0d occ_tready %0b chain_in_ready %0b chain_out_valid %0b",
+                         edge_number, occ_tready, chain_in_ready, chain_out_valid);
+      end
+      if (chain_out_valid && chain_out_ready) begin
+        offer_at.push_back(core_cycle + 1);
+      end
+
+      // Source gives up the occasion
+      if (edge_number == reset_end) begin
+        streaming = 1'b0;
+        occ_tvalid = 1'b0;
+      end
+
+      // Beats of one occasion, the next one after each beat taken
+      if (taken) begin
+        index++;
+      end
+      taken = 1'b0;
+      if (streaming) begin
+        beat = store_beat[lib_first[occasion] + index];
+        if (index == 0) begin
+          beat[271:256] = 16'(tag);
+        end
+        occ_tdata  = beat[255:0];
+        occ_tuser  = beat[275:256];
+        occ_tlast  = beat[276];
+        occ_tvalid = 1'b1;
+        taken = occ_tready;
+        if (taken) begin
+          beat_at.push_back(core_cycle + 1);
+        end
+      end
+
+      // Fall within the next clk_core cycle
+      if (c == 4) begin
+        fall_at = start + (fall_phase < 0.5 ? fall_phase + 0.5 : fall_phase - 0.5) * core_period;
+        rise_at = fall_at + (low_edges - fall_phase + rise_phase) * core_period;
+        #(fall_at - start);
+        rst_core_n = 1'b0;
+        fall_cycle = core_cycle;
+      end
+
+      // Rise due in this cycle
+      if (!rst_core_n && rise_at < start + core_period) begin
+        #(rise_at - $realtime);
+        rst_core_n = 1'b1;
+      end
+    end
+    stream_direct = 1'b0;
+    core_cycles(4);
+    check_id("a core reset with busy ports");
+    wait_passing(2000);
+
+    for (int i = first_word; i < first_word + 16; i++) begin
+      if (pass_taken_at.exists(i)) begin
+        word_at.push_back(pass_taken_at[i]);
+      end
+    end
+    note($sformatf("%s: transfers at edges -1 to %0d after rst_core_n fell: beats%s, chain_in words%s, chain_out words%s",
+                   name, window_end, edge_list(beat_at, fall_cycle, -1, window_end),
+                   edge_list(word_at, fall_cycle, -1, window_end),
+                   edge_list(offer_at, fall_cycle, -1, window_end)));
+
+    // Pulse edges and busy ports
+    if (sampled_low != low_edges) begin
+      fail($sformatf("%s: rst_core_n was low at %0d clk_core edges", name, sampled_low));
+    end
+    if (edge_count(beat_at, fall_cycle, 0, 0) == 0 || edge_count(word_at, fall_cycle, 0, 0) == 0 ||
+        edge_count(offer_at, fall_cycle, 0, 0) == 0) begin
+      fail($sformatf("%s: the ports were not all busy at the edge before the fall", name));
+    end
+
+    // Ports closed from edge 3
+    if (edge_count(beat_at, fall_cycle, 3, reset_end) > 0) begin
+      problems.push_back({"beats taken at edges", edge_list(beat_at, fall_cycle, 3, reset_end)});
+    end
+    if (edge_count(word_at, fall_cycle, 3, reset_end) > 0) begin
+      problems.push_back({"chain_in words taken at edges", edge_list(word_at, fall_cycle, 3, reset_end)});
+    end
+    if (edge_count(offer_at, fall_cycle, 3, reset_end) > 0) begin
+      problems.push_back({"chain_out words given at edges", edge_list(offer_at, fall_cycle, 3, reset_end)});
+    end
+    if (high != "") begin
+      problems.push_back(high);
+    end
+    if (problems.size() > 0) begin
+      text = problems[0];
+      for (int i = 1; i < problems.size(); i++) begin
+        text = {text, "; ", problems[i]};
+      end
+      fail($sformatf("%s: ports open after edge 2 of the reset: %s", name, text));
+    end
+  endtask
+
   task automatic ports_closed_in_reset();
-    real    fractions [4];
-    longint window_end;
-    fractions = '{0.12, 0.31, 0.58, 0.83};
-    window_end = RESET_LOW_EDGES + 2;
+    real fall_phases [4];
+    real one_edge_falls [3];
+    real one_edge_rises [3];
+    fall_phases = '{0.12, 0.31, 0.58, 0.83};
+    one_edge_falls = '{0.70, 0.10, 0.90};
+    one_edge_rises = '{0.55, 0.85, 0.20};
     source_gap_max = 0;
     out_ready_mode = 0;
-    foreach (fractions[f]) begin
-      logic [279:0] beat;
-      int           occasion;
-      int           tag;
-      int           index;
-      int           first_word;
-      bit           streaming;
-      bit           taken;
-      longint       fall_cycle;
-      longint       beat_at [$];
-      longint       word_at [$];
-      longint       offer_at [$];
-      string        high;
-      string        problems [$];
-      string        text;
-      occasion = set_first["sparse"] + f;
-      tag = take_tag();
-      first_word = pass_sequence;
-      for (int i = 0; i < 16; i++) begin
-        send_passing(0);
-      end
-      stream_direct = 1'b1;
-      streaming = 1'b1;
-      taken = 1'b0;
-      index = 0;
-      fall_cycle = -1;
-      high = "";
+    foreach (fall_phases[f]) begin
+      pulse_with_busy_ports(set_first["sparse"] + f, fall_phases[f], RESET_LOW_EDGES, 0.73);
+    end
 
-      for (int c = 0; c < 20; c++) begin
-        longint edge_number;
-        @(negedge clk_core);
-        edge_number = fall_cycle < 0 ? -1 : core_cycle - fall_cycle;
-
-        // Levels while the reset holds, from the second edge on
-        if (!rst_core_n && edge_number >= 2 && high == "" &&
-            (occ_tready || chain_in_ready || chain_out_valid)) begin
-          high = $sformatf("after edge %0d occ_tready %0b chain_in_ready %0b chain_out_valid %0b",
-                           edge_number, occ_tready, chain_in_ready, chain_out_valid);
-        end
-        if (chain_out_valid && chain_out_ready) begin
-          offer_at.push_back(core_cycle + 1);
-        end
-
-        // The source abandons the occasion as the reset ends
-        if (edge_number == RESET_LOW_EDGES) begin
-          streaming = 1'b0;
-          occ_tvalid = 1'b0;
-          #0.23;
-          rst_core_n = 1'b1;
-        end
-
-        // Beats of one occasion, the next one after each beat taken
-        if (taken) begin
-          index++;
-        end
-        taken = 1'b0;
-        if (streaming) begin
-          beat = store_beat[lib_first[occasion] + index];
-          if (index == 0) begin
-            beat[271:256] = 16'(tag);
-          end
-          occ_tdata  = beat[255:0];
-          occ_tuser  = beat[275:256];
-          occ_tlast  = beat[276];
-          occ_tvalid = 1'b1;
-          taken = occ_tready;
-          if (taken) begin
-            beat_at.push_back(core_cycle + 1);
-          end
-        end
-
-        // Fall within the next clk_core cycle, at the given fraction after its rising edge
-        if (c == 4) begin
-          #((fractions[f] < 0.5 ? fractions[f] + 0.5 : fractions[f] - 0.5) * core_period);
-          rst_core_n = 1'b0;
-          fall_cycle = core_cycle;
-        end
-      end
-      stream_direct = 1'b0;
-      core_cycles(4);
-      check_id("a core reset with busy ports");
-      wait_passing(2000);
-
-      for (int i = first_word; i < first_word + 16; i++) begin
-        if (pass_taken_at.exists(i)) begin
-          word_at.push_back(pass_taken_at[i]);
-        end
-      end
-      note($sformatf("core reset %0.2f of a cycle after an edge: transfers at edges -1 to %0d after rst_core_n fell: beats%s, chain_in words%s, chain_out words%s",
-                     fractions[f], window_end, edge_list(beat_at, fall_cycle, -1, window_end),
-                     edge_list(word_at, fall_cycle, -1, window_end),
-                     edge_list(offer_at, fall_cycle, -1, window_end)));
-
-      // The stimulus must keep every port busy up to the fall
-      if (edge_count(beat_at, fall_cycle, 0, 0) == 0 || edge_count(word_at, fall_cycle, 0, 0) == 0 ||
-          edge_count(offer_at, fall_cycle, 0, 0) == 0) begin
-        fail($sformatf("core reset %0.2f of a cycle after an edge: the ports were not all busy at the edge before the fall",
-                       fractions[f]));
-      end
-
-      // The logic behind the ports is in reset from edge 3 until two edges after the rise at the least
-      if (edge_count(beat_at, fall_cycle, 3, window_end) > 0) begin
-        problems.push_back({"beats taken at edges", edge_list(beat_at, fall_cycle, 3, window_end)});
-      end
-      if (edge_count(word_at, fall_cycle, 3, window_end) > 0) begin
-        problems.push_back({"chain_in words taken at edges", edge_list(word_at, fall_cycle, 3, window_end)});
-      end
-      if (edge_count(offer_at, fall_cycle, 3, window_end) > 0) begin
-        problems.push_back({"chain_out words given at edges", edge_list(offer_at, fall_cycle, 3, window_end)});
-      end
-      if (high != "") begin
-        problems.push_back(high);
-      end
-      if (problems.size() > 0) begin
-        text = problems[0];
-        for (int i = 1; i < problems.size(); i++) begin
-          text = {text, "; ", problems[i]};
-        end
-        fail($sformatf("core reset %0.2f of a cycle after an edge: ports open after edge 2 of the reset: %s",
-                       fractions[f], text));
-      end
+    // Below the two-period minimum on purpose, standing in for a first flop that resolves the fall late
+    foreach (one_edge_falls[p]) begin
+      pulse_with_busy_ports(set_first["sparse"] + p, one_edge_falls[p], 1, one_edge_rises[p]);
+      void'(send_tracked(set_first["sparse"] + p));
+      wait_results(20000);
     end
   endtask
 
