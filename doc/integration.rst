@@ -10,15 +10,15 @@ are placed in a column beside the PUSCH demapper, abutted north to south, and
 pass their results up a shared result chain (specification, section 1). The
 macro has one supply pair (VDD, VSS) and two asynchronous clocks.
 
-This document describes release 1.1, whose layout carries spare cells for
-metal-only fixes (specification, section 9.1). Its routed, clock, drop,
-scan-chain and model figures come from r28, the release build of 1.1. The
-outline, pin, grid and obstruction figures were read from the databases of
-r21, a build of the current outline, and r28 has the same pins, grid and
-abstract. The power grid database holds the pins placed at floorplan
-together with the supply pins. Section 12 gives what changed for an
-integrator since release 1.0.1, and section 13 what release 1.2, a metal fix
-of 1.1 that is not yet released, changes.
+This document describes release 1.3, whose layout carries spare cells for
+metal-only fixes (specification, section 9.1). The routed, clock, drop,
+scan-chain and model figures of sections 2 to 11 come from r28, the release
+build of 1.1, and section 14 gives those of r34, the release build of 1.3,
+where they moved. The outline, pin, grid and obstruction figures were read
+from the databases of r21, a build of the current outline, and r28 and r34
+have the same pins, grid and abstract. The power grid database holds the
+pins placed at floorplan together with the supply pins. Sections 12 to 14
+give what changed for an integrator in releases 1.1, 1.2 and 1.3.
 
 2. Views
 ========
@@ -635,7 +635,91 @@ changes, as measured on the layout of r31, which r32 built again unchanged.
 * Two abutted copies keep 198.0 ps of chain setup at SS and 62.6 ps of chain
   hold at FF on the models, against 197.5 and 62.1 ps for 1.1.
 
-14. Status
+14. Changes in release 1.3
+==========================
+
+Release 1.3 mends three rules at the ports (interface reference, sections
+5.2, 5.3 and 7.1), carries result bit 47 of release 1.2 in its RTL, and
+reads ``ID`` as 0x53440102. Its layout is built anew from these sources with
+the flow, outline, pins and spare cells of 1.1. For an integrator the
+following changes.
+
+* Waiting local and passing results take turns at the chain stage also while
+  the output stalls. In a column, the copies below keep their share of the
+  chain when the copies above send results.
+* ``occ_tready``, ``chain_in_ready`` and ``chain_out_valid`` are low from the
+  second ``clk_core`` edge after ``rst_core_n`` falls until the core logic
+  has left reset. The first beat, word or access after a core reset is
+  taken about four ``clk_core`` cycles after ``rst_core_n`` rises, one cycle
+  later than in 1.2. The three outputs are still driven from registers, now
+  ANDed with the register of the reset synchronizer.
+* An engine that has taken a row write during its current search is not
+  given another occasion until the search ends. With well-formed occasions
+  the assignment is that of 1.2. After an occasion that ended early the next
+  one can go to another engine, or wait at its first beat.
+* Pins, pin order, outline, supply pins and obstructions are unchanged. The
+  abstract of r34 equals that of 1.1 and 1.2 byte for byte.
+* The GDS is new in every layer, with the cells placed and routed again.
+* Every arc of the six timing models moved. The following table gives the
+  least and the most change of the late models' arcs at SS, new less old,
+  for each group of ports (``scripts/liberty_diff.py`` against the views of
+  1.2). At TT and FF the largest change is +96.9 ps and +63.2 ps
+  (``occ_tdata[206]`` setup). The pin capacitances moved by up to 2.0 fF
+  (``occ_tdata[246]``).
+* The tree's insertion delay is 322.1 ps and its skew 56.7 ps at SS (r28:
+  329.1 and 48.2 ps). The north and south chain registers lie 20.8 ps
+  apart, over the 20 ps limit (section 15).
+* The SS model's ``occ_tready`` clock-to-output differs from the block by
+  6.1 ps, over the 5 ps limit. TT and FF differ by at most 3.9 and 2.8 ps.
+* Two abutted copies keep 228.8 ps of chain setup at SS and 51.4 ps of chain
+  hold at FF on the models, against 198.0 and 62.6 ps for 1.2.
+
+The arcs of the three gated outputs now pass through the AND with the reset
+synchronizer's register, and the stream inputs were placed again, so these
+groups move most.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Ports and arc
+     - Change at SS (ps)
+   * - ``chain_in_data`` setup
+     - -38.8 to +111.0
+   * - ``chain_in_data`` hold
+     - -51.9 to +13.4
+   * - ``chain_in_valid`` setup, hold
+     - -66.2, +17.1
+   * - ``chain_out_ready`` setup, hold
+     - +15.1, -21.2
+   * - ``chain_out_data`` clock-to-output
+     - -28.1 to -11.8
+   * - ``chain_out_valid``, ``chain_in_ready`` clock-to-output
+     - +85.3, -53.4
+   * - ``occ_tdata``, ``occ_tuser`` setup
+     - -57.3 to +157.0
+   * - ``occ_tdata``, ``occ_tuser`` hold
+     - -100.3 to -4.9
+   * - ``occ_tvalid`` setup, hold
+     - -109.4, +43.9
+   * - ``occ_tlast`` setup, hold
+     - +65.0, -14.0
+   * - ``occ_tready`` clock-to-output
+     - +61.6
+   * - ``apb_*`` inputs, setup and hold
+     - -33.7 to +37.6
+   * - ``apb_*`` outputs, clock-to-output
+     - -1.0 to +66.1
+   * - ``scan_out`` clock-to-output
+     - -99.5 to +37.1
+   * - ``clk_core`` maximum, minimum clock tree path
+     - -6.6, -14.6
+
+A top level that was closed on the views of 1.2 must be timed again with
+those of 1.3. A column may mix copies of 1.2 and 1.3, since bit 47 of a passing word leaves
+a copy as it arrived. Software tells the releases apart by ``ID``.
+
+15. Status
 ==========
 
 Release 1.0 is the layout of r25, ``make signoff`` in a clean clone of commit
@@ -663,3 +747,13 @@ passes, and the clock, floorplan and spare, scan, model, abutted and flat
 checks pass on both layouts (runs/r32_release_1_2.rst). The layout of r32
 equals that of r31 (runs/r31_metal_fix_1_2.rst), and the committed abstract
 and models of 1.2, in eco/views, are those that r32 built.
+
+Release 1.3 is the layout of r34, built in a clean clone from an empty build
+folder, with the sign-off target run at commit a92d3bc. Its sign-off run
+gives SIGNOFF PASS, and the floorplan and spare, scan, four-state, abutted
+and flat checks pass on it. Its release run caught 23 of the 24 bench
+faults, and the patch of the 24th did not apply (runs/r34). Two targets are
+missed: the chain
+registers by 0.8 ps and the SS model of ``occ_tready`` by 1.1 ps
+(runs/r34_release_1_3.rst), so the release is not signed off. The committed
+abstract and models in views/ are those that r34 built.

@@ -328,3 +328,21 @@ their rows are empty.
      - 0
      - 36,774
      - r32_release_1_2.rst
+   * - r33
+     - sign-off's faults check with ``reset_hold_core`` on the sources of releases 1.1 and 1.2, caught by ``reset_core`` in both
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - r33_reset_hold_core.rst
+   * - r34
+     - release 1.3: the flow from an empty build folder in a clean clone to the views, then ``make signoff`` and the release run with 24 bench faults
+     - +25.2
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 36,774
+     - r34_release_1_3.rst
