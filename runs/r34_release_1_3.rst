@@ -149,7 +149,14 @@ The release run took 56 min and failed on its faults check alone. Of the
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF FAIL uci_sd (not signed off): 30 passed; failed: faults
 
-The patch had been written again for the third synchronizer flop, and commit
+Among the faults caught, ``reset_hold_core`` failed ``reset_core`` (an ``ID``
+read with a core reset at 21.6 ns returned 0 without an error), and
+``turns_local_first``, ``reset_ports_late``, ``reset_ports_early`` and
+``rows_unlimited`` failed ``chain``, ``reset_core`` and ``capped_load`` as
+named.
+
+The patch of ``reset_overlap`` had been written again for the third
+synchronizer flop, and commit
 9361485 then renamed the synchronizer's port and realigned its instance, so
 the context no longer matched. No check had planted the patch between the
 two. It was written again after the run for the current ``rtl/uci_sd.sv``.
