@@ -98,7 +98,7 @@ route: place
 
 # Repair on the extracted, routed block, with the changed nets routed again
 eco: route
-	$(call stage,eco,$(STAMPS)/drt flow/eco.tcl flow/extract.tcl $(FLOW_COMMON),$(call run_openroad,eco))
+	$(call stage,eco,$(STAMPS)/drt flow/eco.tcl flow/chain_clock.tcl flow/extract.tcl $(FLOW_COMMON),$(call run_openroad,eco))
 
 finish: eco
 	$(call stage,finish,$(STAMPS)/eco flow/finish.tcl flow/netlist.tcl $(FLOW_COMMON),$(call run_openroad,finish))

@@ -31,21 +31,34 @@ lappend fast_libraries {*}[lmap library [get_libs fakeram*] {get_name $library}]
 define_scene slow -mode [sta::cmd_mode] -liberty $slow_libraries
 define_scene fast -mode [sta::cmd_mode] -liberty $fast_libraries
 
-read_db $build_dir/route.odb
-set_layers
-
-set block [ord::get_db_block]
-
 # ------------------------------------------------------------------------------
 # Extracted parasitics
 # ------------------------------------------------------------------------------
 
 # The extractor drops the router's patches from the database in memory, and
-# the GDS then lacked them, so it runs in a session of its own. Each corner
-# reads the SPEF, since one read serves the first corner only.
+# the GDS then lacked them, so it runs in a session of its own
 set ::env(SCRIPT_ARGS) [list $build_dir/route.odb $build_dir/eco_routed.spef]
 exec openroad -exit -no_init -threads $::env(FLOW_THREADS) [file join $flow_dir extract.tcl] >@ stdout 2>@ stderr
+
+# ------------------------------------------------------------------------------
+# Chain port registers
+# ------------------------------------------------------------------------------
+
+# The tree builder balances the chain's two register banks only to the
+# block's skew, and r34 had the skid bank 19 ps behind the output bank, so
+# the early branch is slowed by threshold swaps ahead of the repairs. Its
+# session loads the slow corner alone, as the clock check does. The swaps
+# change no wire, so the SPEF still holds.
+set ::env(SCRIPT_ARGS) [list $build_dir/route.odb $build_dir/eco_routed.spef $build_dir/chain_clock.odb]
+exec openroad -exit -no_init -threads $::env(FLOW_THREADS) [file join $flow_dir chain_clock.tcl] >@ stdout 2>@ stderr
 unset ::env(SCRIPT_ARGS)
+
+read_db $build_dir/chain_clock.odb
+set_layers
+
+set block [ord::get_db_block]
+
+# Each corner reads the SPEF, since one read serves the first corner only
 foreach scene {slow fast} {
   read_spef -corner $scene $build_dir/eco_routed.spef
 }

@@ -224,6 +224,9 @@ if {$corner eq "ss"} {
 # model, read as the maximum and the minimum library. Their delays are
 # nominal, so that the top level's own derates give back the block's figures.
 # Checks keep the block's derates, because the top level derates no check.
+# The writer gives each output pin the capacitance of the block's own wire,
+# which the timer adds to the load, so an output arc is matched at the
+# constraints' load plus that capacitance.
 set model_name uci_sd_$corner
 foreach port [all_inputs] {
   sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall all
@@ -330,6 +333,8 @@ foreach {min_max file_name} [list max $model_name.lib min ${model_name}_early.li
     if {[regexp {^\s*pin\("?([^")]+)"?\) \{$} $line -> pin]} {
       set clock ""
       set arc ""
+      set pin_capacitance 0.0
+    } elseif {[regexp {^\s*capacitance : ([-0-9.eE+]+);} $line -> pin_capacitance]} {
     } elseif {[regexp {related_pin : "([^"]+)";} $line -> clock]} {
     } elseif {[regexp {timing_type : (\w+);} $line -> arc]} {
     } elseif {[regexp {index_1\("([^"]+)"\)} $line -> text]} {
@@ -349,7 +354,7 @@ foreach {min_max file_name} [list max $model_name.lib min ${model_name}_early.li
         set value [output_value $pin $clock [string map {cell_ ""} $table] $min_max]
         if {$value ne ""} {
           set values [split [string map {" " ""} $text] ,]
-          set offset [expr {$value - [table_at $indices $values $output_load]}]
+          set offset [expr {$value - [table_at $indices $values [expr {$output_load + $pin_capacitance}]]}]
           set line "$head[join [lmap entry $values {format %.5f [expr {$entry + $offset}]}] ,]$tail"
         }
       }
