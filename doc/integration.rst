@@ -13,9 +13,9 @@ macro has one supply pair (VDD, VSS) and two asynchronous clocks.
 This document describes release 1.3, whose layout carries spare cells for
 metal-only fixes (specification, section 9.1). The routed, clock, drop,
 scan-chain and model figures of sections 2 to 11 come from r28, the release
-build of 1.1, and section 14 gives those of r34, the release build of 1.3,
+build of 1.1, and section 14 gives those of r35, the release build of 1.3,
 where they moved. The outline, pin, grid and obstruction figures were read
-from the databases of r21, a build of the current outline, and r28 and r34
+from the databases of r21, a build of the current outline, and r28 and r35
 have the same pins, grid and abstract. The power grid database holds the
 pins placed at floorplan together with the supply pins. Sections 12 to 14
 give what changed for an integrator in releases 1.1, 1.2 and 1.3.
@@ -658,7 +658,7 @@ following changes.
   the assignment is that of 1.2. After an occasion that ended early the next
   one can go to another engine, or wait at its first beat.
 * Pins, pin order, outline, supply pins and obstructions are unchanged. The
-  abstract of r34 equals that of 1.1 and 1.2 byte for byte.
+  abstract of r35 equals that of 1.1 and 1.2 byte for byte.
 * The GDS is new in every layer, with the cells placed and routed again.
 * Every arc of the six timing models moved. The following table gives the
   least and the most change of the late models' arcs at SS, new less old,
@@ -667,11 +667,14 @@ following changes.
   (``occ_tdata[206]`` setup). The pin capacitances moved by up to 2.0 fF
   (``occ_tdata[246]``).
 * The tree's insertion delay is 322.1 ps and its skew 56.7 ps at SS (r28:
-  329.1 and 48.2 ps). The north and south chain registers lie 20.8 ps
-  apart, over the 20 ps limit (section 15).
-* The SS model's ``occ_tready`` clock-to-output differs from the block by
-  6.1 ps, over the 5 ps limit. TT and FF differ by at most 3.9 and 2.8 ps.
-* Two abutted copies keep 228.8 ps of chain setup at SS and 51.4 ps of chain
+  329.1 and 48.2 ps). The north and south chain registers lie 7.2 ps apart
+  (r28: 11.4 ps). The clock gate of the chain stage's output bank is an RVT
+  cell, so that bank is clocked with the skid bank, and its enable, which
+  ``chain_out_ready`` and ``chain_in_valid`` reach, must settle earlier.
+* The models match the block within 2.3 ps at SS, 1.6 ps at TT and 1.2 ps
+  at FF. Each output arc is fitted at the load that a timer reads, the
+  constraints' 10 fF and the pin's own capacitance.
+* Two abutted copies keep 207.4 ps of chain setup at SS and 56.9 ps of chain
   hold at FF on the models, against 198.0 and 62.6 ps for 1.2.
 
 The arcs of the three gated outputs now pass through the AND with the reset
@@ -685,17 +688,17 @@ groups move most.
    * - Ports and arc
      - Change at SS (ps)
    * - ``chain_in_data`` setup
-     - -38.8 to +111.0
+     - -53.0 to +96.7
    * - ``chain_in_data`` hold
      - -51.9 to +13.4
    * - ``chain_in_valid`` setup, hold
-     - -66.2, +17.1
+     - -31.1, +17.1
    * - ``chain_out_ready`` setup, hold
-     - +15.1, -21.2
+     - +50.2, -21.2
    * - ``chain_out_data`` clock-to-output
-     - -28.1 to -11.8
+     - -11.9 to +4.5
    * - ``chain_out_valid``, ``chain_in_ready`` clock-to-output
-     - +85.3, -53.4
+     - +85.1, -53.7
    * - ``occ_tdata``, ``occ_tuser`` setup
      - -57.3 to +157.0
    * - ``occ_tdata``, ``occ_tuser`` hold
@@ -705,11 +708,11 @@ groups move most.
    * - ``occ_tlast`` setup, hold
      - +65.0, -14.0
    * - ``occ_tready`` clock-to-output
-     - +61.6
+     - +57.0
    * - ``apb_*`` inputs, setup and hold
      - -33.7 to +37.6
    * - ``apb_*`` outputs, clock-to-output
-     - -1.0 to +66.1
+     - -2.0 to +63.8
    * - ``scan_out`` clock-to-output
      - -99.5 to +37.1
    * - ``clk_core`` maximum, minimum clock tree path
@@ -748,12 +751,11 @@ checks pass on both layouts (runs/r32_release_1_2.rst). The layout of r32
 equals that of r31 (runs/r31_metal_fix_1_2.rst), and the committed abstract
 and models of 1.2, in eco/views, are those that r32 built.
 
-Release 1.3 is the layout of r34, built in a clean clone from an empty build
-folder, with the sign-off target run at commit a92d3bc. Its sign-off run
-gives SIGNOFF PASS, and the floorplan and spare, scan, four-state, abutted
-and flat checks pass on it. Its release run caught 23 of the 24 bench
-faults, and the patch of the 24th did not apply (runs/r34). Two targets are
-missed: the chain
-registers by 0.8 ps and the SS model of ``occ_tready`` by 1.1 ps
-(runs/r34_release_1_3.rst), so the release is not signed off. The committed
-abstract and models in views/ are those that r34 built.
+Release 1.3 is the layout of r34, routed in a clean clone from an empty
+build folder at commit 9361485, with the repair, finishing and view stages
+run again in r35 at commit 6e44e20 and the sign-off target at commit
+61f4ded. Its sign-off run and the release run give SIGNOFF PASS, the release
+run catching all 24 bench faults, and the clock, floorplan and spare, scan,
+four-state, model, abutted and flat checks pass on it
+(runs/r35_chain_clock_models.rst). The committed abstract and models in
+views/ are those that r35 built.

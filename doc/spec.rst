@@ -306,6 +306,13 @@ setup has over 100 ps to spare. The limits of the tree are an insertion delay
 of at most 350 ps and a skew of at most 80 ps over the registers at SS, and
 the north and south chain registers within 20 ps of each other.
 
+The tree builder balances the chain stage's output and skid banks only to the
+block's skew. After routing, the repair stage therefore slows the branch of
+the earliest chain registers by threshold swaps of clock cells that clock
+chain registers alone, until they lie within 10 ps at SS or no swap narrows
+them further. No wire changes. In release 1.3 the output bank's clock gate
+became an RVT cell this way.
+
 7. Port timing
 ==============
 

@@ -346,3 +346,12 @@ their rows are empty.
      - 0
      - 36,774
      - r34_release_1_3.rst
+   * - r35
+     - release 1.3: repair, finishing and views again on r34's routed database with the chain clock step and the model fit at the pin's load, then ``make signoff`` and the release run
+     - +25.2
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 36,774
+     - r35_chain_clock_models.rst
