@@ -31,7 +31,6 @@ module occ_loader #(
   output logic [463:0]            row_data,
   input  logic [ENGINES-1:0][1:0] slot_busy,
   input  logic [ENGINES-1:0]      copy_busy,
-  input  logic [ENGINES-1:0]      search_written,
 
   output logic                    error_valid,
   output logic [63:0]             error_data,
@@ -153,12 +152,8 @@ module occ_loader #(
     assign slot1_busy[e] = slot_busy[e][1];
   end
 
-  // A row write can cost a search one cycle. An engine that has taken rows
-  // during its current search gets no other occasion until the search ends,
-  // so rows of at most one occasion, 32 writes, meet one search, however
-  // many occasions end early and free their slot.
   assign engine_idle = ~slot0_busy & ~slot1_busy & ~copy_busy;
-  assign engine_open = ~(slot0_busy & slot1_busy) & ~copy_busy & ~search_written;
+  assign engine_open = ~(slot0_busy & slot1_busy) & ~copy_busy;
 
   // Lowest-numbered match, found by a downward loop
   always_comb begin

@@ -26,7 +26,6 @@ module sd_engine #(
 
   output logic [1:0]   slot_busy,
   output logic         copy_busy,
-  output logic         search_written,
 
   output logic         table_request,
   output logic [7:0]   table_address,
@@ -262,15 +261,6 @@ module sd_engine #(
   end
 
   assign searching = search_pending | ctrl_searching;
-
-  // A row written into the other slot during the current search
-  always_ff @(posedge clk) begin
-    if (rst | ~searching) begin
-      search_written <= 1'b0;
-    end else if (row_write) begin
-      search_written <= 1'b1;
-    end
-  end
 
   // ---------------------------------------------------------------------------
   // Search control

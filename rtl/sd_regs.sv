@@ -28,7 +28,7 @@ module sd_regs #(
   output logic [10:0]             cycle_cap
 );
 
-  localparam logic [31:0] ID_VALUE     = 32'h5344_0102;
+  localparam logic [31:0] ID_VALUE     = 32'h5344_0103;
   localparam logic [10:0] CAP_LIMIT    = 11'd1024;
 
   // Word offsets

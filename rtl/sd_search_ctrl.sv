@@ -68,12 +68,21 @@ module sd_search_ctrl (
   // Search cycle and cap
   // ---------------------------------------------------------------------------
 
-  logic search_cycle;
-  logic cap_reached;
+  logic       search_cycle;
+  logic       extra_write;
+  logic [1:0] cycle_step;
+  logic [5:0] search_rows;
+  logic       cap_reached;
 
-  // A row write that takes the port from a ready read is not a search cycle
+  // A row write that takes the port from a ready read is not a search cycle.
+  // Only one occasion's 32 rows can be written beside a well-formed search,
+  // so each later write, which only an occasion that ended early can cause,
+  // counts as a search cycle. That keeps the search within its cap plus 32
+  // stalls, and the count does not depend on how writes meet reads.
   assign search_cycle = searching & ~(row_write & issuing);
-  assign cap_reached  = search_cycle & (cycle_count == cycle_limit);
+  assign extra_write  = searching & row_write & search_rows[5];
+  assign cycle_step   = {1'b0, search_cycle} + {1'b0, extra_write};
+  assign cap_reached  = search_cycle & (cycle_count >= cycle_limit);
 
   // ---------------------------------------------------------------------------
   // Decision
@@ -372,8 +381,17 @@ module sd_search_ctrl (
     end else if (start) begin
       cycle_count <= 11'd1;
       cycle_limit <= cycle_cap;
-    end else if (search_cycle) begin
-      cycle_count <= cycle_count + 11'd1;
+    end else if (searching) begin
+      cycle_count <= cycle_count + {9'd0, cycle_step};
+    end
+  end
+
+  // Rows written during the search, up to 32
+  always_ff @(posedge clk) begin
+    if (rst | start) begin
+      search_rows <= '0;
+    end else if (searching & row_write & ~search_rows[5]) begin
+      search_rows <= search_rows + 6'd1;
     end
   end
 

@@ -116,7 +116,6 @@ module uci_sd #(
   logic [463:0]             row_data;
   logic [ENGINES-1:0][1:0]  slot_busy;
   logic [ENGINES-1:0]       copy_busy;
-  logic [ENGINES-1:0]       search_written;
   logic                     error_valid;
   logic [63:0]              error_data;
   logic                     error_ready;
@@ -150,7 +149,6 @@ module uci_sd #(
     .row_data          (row_data),
     .slot_busy         (slot_busy),
     .copy_busy         (copy_busy),
-    .search_written    (search_written),
     .error_valid       (error_valid),
     .error_data        (error_data),
     .error_ready       (error_ready),
@@ -196,7 +194,6 @@ module uci_sd #(
       .row_data      (row_data),
       .slot_busy     (slot_busy[e]),
       .copy_busy     (copy_busy[e]),
-      .search_written (search_written[e]),
       .table_request (table_request[e]),
       .table_address (table_address[e]),
       .table_grant   (table_grant[e]),
