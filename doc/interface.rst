@@ -191,6 +191,8 @@ its own K.
 cycles after the case ends.
 
 * A first beat with a good K finds no slot that it may take (section 5.2).
+* A first beat with a good K comes less than four ``clk_core`` cycles after
+  the previous first beat with a good K (see below).
 * An error result of the loader waits to enter the chain.
 * The core reset blocks the ports, from the second ``clk_core`` edge after
   ``rst_core_n`` falls until the core logic has left reset (section 7.1).
