@@ -47,10 +47,19 @@ each case set are listed below.
    * - ``NAME.alt.memh``
      - N lines of 16 hex digits, the expected result of each occasion after
        the set's APB write, for a set that has one
+   * - ``NAME.caps.memh``
+     - 1,025 lines of 16 hex digits, the expected result of the set's first
+       occasion at each ``CYCLE_CAP`` from 0 to 1024, with the engine field 0
 
 Tags are unique within a set, so results are matched to occasions by tag. A
-set in a folder of its own (``empty_leaf/``) comes with its own
-``table.memh``, which the bench writes over APB before sending the set.
+set in a folder of its own (``empty_leaf/``, ``late_rows/``) comes with its
+own ``table.memh``, which the bench writes over APB before sending the set.
+
+The set ``late_rows`` holds 12 occasions of K = 9. Its table completes no row
+at levels 0 to 7 and all 32 rows at level 8, so every search issues rows in
+most cycles and runs to the cap. Its first occasion (P) is the only one with
+a ``caps.memh``. At the present seeds P gains leaves in search cycles 81, 230
+and 896.
 
 Three sets come with an APB write that changes the result of every one of
 their occasions, so that the bench can tell which value a search used. They
@@ -103,10 +112,9 @@ ends with ``BENCH PASS`` or ``BENCH FAIL``. All runs together take under
        the results of each engine leave in load order, which every run checks
    * - ``capped_load``
      - The same capped occasions alone and then under full load, with row
-       writes into the searching engines, give identical results. A capped
-       search leaves within 1,100 cycles of its last beat with the result
-       that it has alone while 24 occasions ended on beat 56 follow it (phase
-       capped search under early ends, set ``late_rows``)
+       writes into the searching engines, give identical results. Row writes
+       beyond the first 32 of a search are covered by the phases of
+       section 3.1
    * - ``special``
      - Ties, an initial radius that prunes everything, saturated rounding,
        and a K = 11 table whose last level completes no row. ``RADIUS_INIT``
@@ -160,6 +168,56 @@ ends with ``BENCH PASS`` or ``BENCH FAIL``. All runs together take under
      - Occasions spread in time go to all engines; the first occasion after
        reset on every engine; no duplicate result at the end of a burst
 
+3.1 Row writes beside a capped search
+-------------------------------------
+
+A search takes 32 row writes into its engine's other slot without cost to
+its cap, and each later write counts as a search cycle (specification,
+section 4.3). With X such writes, all well before the end, a capped search
+gives the model's result at ``CYCLE_CAP`` − X. The phases of ``capped_load``
+in the following table check this with ``late_rows`` at ``CYCLE_CAP`` 1024.
+In each, P goes to engine 0 and the next two occasions go to engines 1 and 2,
+so only occasions that end early can bring engine 0 more than one
+occasion's rows during P's search.
+
+An occasion with ``occ_tlast`` on beat b writes the rows that complete on
+beats before b. Row r completes on beat (464r + 463) / 256, rounded down, so
+an early end on beat 1, 2, 29 or 56 writes 0, 1, 16 or 30 rows. R is the first
+well-formed occasion after the early ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Phase
+     - Stream
+     - Checks
+   * - Early end on beat b beside a search, b = 1, 2, 29 and 56
+     - P, two occasions, Q with ``occ_tlast`` on beat b, and nine
+       well-formed occasions, all without an idle cycle. Q's first beat is
+       taken 174 cycles after P's
+     - R goes to engine 0 and loads during P's search. P leaves within
+       1,100 cycles of its last beat and R within 1,100 cycles of P. R's 32
+       rows take the allowance, so P gives the result at 1024 − X, where X
+       is the number of Q's rows
+   * - Early ends in a row to cap c, c = 895 and 896
+     - P, two occasions, a one-beat occasion, one with ``occ_tlast`` on beat
+       1, as many on beat 56 as X allows, one more for the remaining rows,
+       and six well-formed occasions, all without an idle cycle
+     - As above, with X = 1024 − c, the rows of all the early ends
+   * - Capped search under early ends
+     - P, two occasions, and 24 occasions with ``occ_tlast`` on beat 56,
+       which go on past the end of P's search
+     - P leaves within 1,100 cycles of its last beat, with the result of a
+       cap between the bounds that the rows completed before its result
+       give (section 6). Every early end gives its error result
+
+The bench takes c from ``caps.memh``. It is the last search cycle from 640
+to 1000 in which P's result changes, and one below it. In every phase all
+other results are exact, each engine that has an occasion waiting sends its
+next result within 1,100 cycles of the previous one, and the engine of each
+well-formed occasion is replayed against the assignment rule.
+
 4. Result bit 47 and ID
 =======================
 
@@ -181,7 +239,7 @@ Result bit 47 (``no_leaf``) and ``ID`` are checked as follows.
   unchanged.
 * ``ID`` is read as the first access after power-up in every run, after each
   core reset, after each pulse of ``reset_core`` and ``reset_apb``, and in the
-  first ``pclk`` cycle after a long core reset, and must read 0x53440102.
+  first ``pclk`` cycle after a long core reset, and must read 0x53440103.
 
 No RTL fault is caught by the ``no_leaf`` set alone, because the other sets
 already give results without a leaf. A compare input stuck at 1 shows only on
@@ -193,7 +251,7 @@ such a metric.
 
 Every concurrent-request, reset and port rule of the bench has a fault in
 tests/bench_faults that turns one of its checks from pass to fail. The
-sign-off configuration plants each of the 24 faults at a release run and
+sign-off configuration plants each of the 27 faults at a release run and
 names the run that must fail. The faults are listed in the following table.
 
 .. list-table::
@@ -233,7 +291,7 @@ names the run that must fail. The faults are listed in the following table.
      - ``workload``
    * - ``no_leaf_error``, ``no_leaf_passing``, ``id_old``
      - Bit 47 formed at the local select, bit 47 of passing words forced to
-       0, ``ID`` of release 1.2
+       0, ``ID`` of release 1.3
      - ``errors``, ``chain``, ``apb``
    * - ``no_leaf_capped``, ``no_leaf_engine``, ``no_leaf_expect``
      - Bit 47 clear on capped searches, engine 1's bit 47 left on its tie,
@@ -249,14 +307,22 @@ names the run that must fail. The faults are listed in the following table.
      - The ports are blocked by the synchronizer output alone and open one
        cycle before the logic's last reset edge
      - ``reset_core``
-   * - ``rows_unlimited``
-     - An engine that took row writes during its search stays open to
-       occasions that end early
+   * - ``rows_uncounted``
+     - Row writes beyond the first 32 of a search not counted
+     - ``capped_load``
+   * - ``allowance_31``, ``allowance_34``
+     - 31 or 34 row writes of a search taken without cost, not 32
+     - ``capped_load``
+   * - ``written_closed``
+     - An engine that took a row write during its search gets no other
+       occasion until the search ends
      - ``capped_load``
 
-``turns_local_first``, ``reset_ports_late`` and ``rows_unlimited`` give the
-behaviour of release 1.2.
-On the RTL of release 1.2 the new phases fail with these first lines.
+``turns_local_first`` and ``reset_ports_late`` give the behaviour of release
+1.2, and so does ``rows_uncounted`` for the count of row writes.
+``written_closed`` gives the assignment rule of release 1.3. On the RTL of
+release 1.2 the phases of turns and of closed ports fail with these first
+lines.
 
 .. code-block:: text
 
@@ -265,8 +331,19 @@ On the RTL of release 1.2 the new phases fail with these first lines.
    CHECK FAILED (reset_core): core reset 0.12 of a cycle after an edge: ports
    open after edge 2 of the reset: beats taken at edges 3; chain_in words
    taken at edges 3; chain_out words given at edges 3
-   CHECK FAILED (capped_load): capped search under early ends: P left 1504
-   cycles after its last beat, alone 1032; the limit is 1100
+
+On the RTL of release 1.3 the case with ``occ_tlast`` on beat 2 fails as
+follows, and so do beats 29 and 56. Beat 1 passes, because Q writes no row.
+
+.. code-block:: text
+
+   CHECK FAILED (capped_load): early end on beat 2 beside a search: R went to
+   engine 1, not to the free slot of engine 0
+   CHECK FAILED (capped_load): early end on beat 2 beside a search: R left
+   1144 cycles after P; the limit is 1100
+   CHECK FAILED (capped_load): early end on beat 2 beside a search: an engine
+   with an occasion waiting took 1113 cycles between two results; the limit
+   is 1100
 
 6. Limits of the checks
 =======================
@@ -279,8 +356,25 @@ On the RTL of release 1.2 the new phases fail with these first lines.
   below the two-period minimum, give the synchronizer the input of a
   two-period pulse whose fall the first flop resolves late. Only these
   pulses catch ``reset_ports_early``.
-* Capped search under early ends cannot see at the ports which engine took
-  each occasion that ended early.
+* An error result carries engine 0, so the ports do not show which engine
+  took an occasion that ended early. The bench counts the rows of every
+  early end into engine 0, as the assignment rule gives when each early end
+  releases its slot at once (interface reference, sections 3.2 and 5.2). An
+  early end sent to another engine would show only in P's result.
+* With the ``late_rows`` table no leaf can be found in search cycles 992 to
+  1024, because no node of level 8 is decided there, so the four cases of an early end beside a search give the
+  result of P alone for every X that they reach. The count is checked by
+  the two runs of early ends, at the search cycle of a leaf of P and one
+  below it. An allowance off by one in either direction changes P's result
+  in one of them.
+* In capped search under early ends the writes go on past P's end. The
+  ports give the cycle of each beat but not the search cycle in which P
+  stops, so X is bounded by the rows completed before P's result and before
+  the cycle 24 cycles earlier (``RESULT_LATENCY_MAX``), and the cap may be
+  two cycles higher for a stop delayed by stalled reads. P's result must be
+  one of the results in that range, which may hold two results at most.
 * ``model/test_model.py`` does not read the case sets in folders of their own
-  (``empty_leaf``, ``late_rows``). ``model/uci_sd_model.py --check`` passes on
-  them.
+  (``empty_leaf``, ``late_rows``), except ``late_rows.caps.memh``, which it
+  compares with one search of P cut at every cap.
+  ``model/uci_sd_model.py --check`` passes on both sets and on
+  ``caps.memh``.

@@ -206,6 +206,8 @@ class CaseSet:
         self.tags = set()
         self.notes = []
         self.write = None
+        self.sweep = False
+        self.sweep_words = []
 
     def new_tag(self, tag=None):
         while tag is None or tag in self.tags:
@@ -610,9 +612,12 @@ LATE_ROWS_TABLE = late_rows_table()
 
 
 def set_late_rows():
+    # The first occasion is also given at every cap, for searches that row
+    # writes beyond the first 32 cut short
     case_set = CaseSet("late_rows", 1119, folder="late_rows", table=LATE_ROWS_TABLE)
-    for _ in range(3):
+    for _ in range(12):
         case_set.add_drawn(9, noise=case_set.rng.uniform(0.3, 1.5), accept=capped)
+    case_set.sweep = True
     return case_set
 
 
@@ -815,12 +820,28 @@ def write_table(table, folder=CASES):
     return write_memh(os.path.join(folder, "table.memh"), [f"{word:08x}" for word in table], comments)
 
 
+def describe_word(word):
+    fields = model.split_result(word)
+    text = "no leaf" if fields["no_leaf"] else f"metric {fields['metric']:07x} bits {fields['bits']:03x}"
+    return text + (", capped" if fields["capped"] else "")
+
+
 def describe(occasion, outcome):
     if occasion.error:
         return ", ".join((["bad K"] if occasion.bad_k else []) + ([f"{occasion.framing} occ_tlast"]
                                                                  if occasion.framing else []))
     text = "leaf" if outcome.found else "no leaf"
     return text + (", capped" if outcome.capped else "")
+
+
+def cap_sweep(case_set, result):
+    """Result word of the set's first occasion at every cap from 0 to the set's cap."""
+    occasion = result.occasions[0]
+    words = []
+    for cap in range(case_set.cycle_cap + 1):
+        word, _, _ = model.run_occasion(occasion, case_set.table, case_set.radius_init, cap)
+        words.append(word)
+    return words
 
 
 def write_set(case_set):
@@ -853,7 +874,21 @@ def write_set(case_set):
                  for occasion, outcome, word in zip(after.occasions, after.outcomes, after.words)]
         written.append(write_memh(prefix + ".alt.memh", lines,
                                   [f"Results after the write of {case_set.write[1]:08x} at {case_set.write[0]:03x}"]))
+    if case_set.sweep:
+        words = case_set.sweep_words = cap_sweep(case_set, result)
+        lines = []
+        for cap, word in enumerate(words):
+            change = cap > 0 and word != words[cap - 1]
+            lines.append(f"{word:016x}" + (f" // cap {cap}, {describe_word(word)}" if change or cap == 0 else ""))
+        comment = f"Results of occasion 0 (tag {result.occasions[0].tag:04x}) at CYCLE_CAP 0 to {case_set.cycle_cap}"
+        written.append(write_memh(prefix + ".caps.memh", lines, [comment]))
     return result, written
+
+
+def sweep_changes(case_set):
+    """The first occasion gains a leaf at a cap that early-ended occasions beside it can reach."""
+    words = case_set.sweep_words
+    return any(words[cap] != words[cap - 1] for cap in range(640, 1001))
 
 
 def check_set(case_set, result):
@@ -877,7 +912,7 @@ def check_set(case_set, result):
         "ties": count == 0,
         "errors": result.errors == 10 and result.dropped == 5,
         "empty_leaf": count == 3 and len(searched) == 9,
-        "late_rows": count == 3 == len(searched),
+        "late_rows": count == 12 == len(searched) and sweep_changes(case_set),
         "table_write": count == 0 and len(searched) == 4,
         "radius_write": count == 0 and len(searched) == 6,
         "cap_write": count == 0 and len(searched) == 6,

@@ -382,6 +382,43 @@ def test_case_files():
                 check_cap(label, occasion.k, entries, values, config[0], config[1], outcome)
 
 
+def test_cap_sweep():
+    """Results of a set's first occasion at every cap, against one search cut at each cap."""
+    paths = sorted(glob.glob(os.path.join(CASES, "*", "*.caps.memh")) + glob.glob(os.path.join(CASES, "*.caps.memh")))
+    check(len(paths) > 0, "no caps.memh in tests/cases (run model/gen_cases.py)")
+    for path in paths:
+        prefix = path[:-len(".caps.memh")]
+        name = os.path.basename(prefix)
+        table, config, beats = model.read_case_set(prefix)
+        occasion = model.frame_stream(beats)[0][0]
+        words = model.read_memh(path)
+        check(len(words) == config[1] + 1, f"{name}: caps.memh has {len(words)} lines, not CYCLE_CAP + 1")
+
+        entries, values = occasion.rows()
+        levels = model.table_levels(table, occasion.k)
+        full = model.search(entries, values, levels, config[0], None, keep_trace=True)
+        leaves = [event for event in full.trace if event.event == "leaf"]
+        changes = []
+        for cap, word in enumerate(words):
+            if full.cycles <= cap:
+                bits, metric, capped = full.bits, full.metric, False
+            else:
+                found = [event for event in leaves if event.cycle <= cap]
+                bits = sum(bit << level for level, bit in enumerate(found[-1].fields["path"])) if found else 0
+                metric = found[-1].fields["radius"] if found else model.METRIC_MAX
+                capped = True
+            expected = model.result_word(occasion.tag, occasion.k, bits, metric, capped)
+            check(word == expected, f"{name}: caps.memh line {cap} differs from the search cut at that cap")
+            if cap > 0 and word != words[cap - 1]:
+                changes.append(cap)
+
+        # Direct searches on both sides of every change
+        for cap in changes:
+            for probe in (cap - 1, cap):
+                word, _, _ = model.run_occasion(occasion, table, config[0], probe)
+                check(word == words[probe], f"{name}: search at a cap of {probe} differs from caps.memh")
+
+
 def main():
     test_arithmetic()
     test_packing()
@@ -391,6 +428,7 @@ def main():
     test_random_searches()
     test_ties()
     test_case_files()
+    test_cap_sweep()
     for text in failures:
         print("FAIL " + text)
     print(f"{checks - len(failures)} of {checks} checks passed")

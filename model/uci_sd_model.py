@@ -490,6 +490,11 @@ def main():
         if outcome.words != expected or outcome.cycles != cycles or header != config[2:6]:
             print(f"FAIL {prefix}")
             return 1
+        if os.path.exists(prefix + ".caps.memh"):
+            swept = [run_occasion(outcome.occasions[0], table, config[0], cap)[0] for cap in range(config[1] + 1)]
+            if swept != read_memh(prefix + ".caps.memh"):
+                print(f"FAIL {prefix} (caps.memh)")
+                return 1
         print(f"PASS {prefix}")
         return 0
 

@@ -262,8 +262,7 @@ patch   = "tests/bench_faults/no_leaf_expect.patch"
 fails   = "bench:run/test=special"
 release = true
 
-# Turns at the chain stage, the ports during a core reset, and the row writes
-# that meet one search
+# Turns at the chain stage and the ports during a core reset
 [[fault]]
 patch   = "tests/bench_faults/turns_local_first.patch"
 fails   = "bench:run/test=chain"
@@ -279,8 +278,25 @@ patch   = "tests/bench_faults/reset_ports_early.patch"
 fails   = "bench:run/test=reset_core"
 release = true
 
+# Row writes beside a capped search: the count beyond the first 32, the
+# allowance itself, and the assignment rule of release 1.3
 [[fault]]
-patch   = "tests/bench_faults/rows_unlimited.patch"
+patch   = "tests/bench_faults/rows_uncounted.patch"
+fails   = "bench:run/test=capped_load"
+release = true
+
+[[fault]]
+patch   = "tests/bench_faults/allowance_31.patch"
+fails   = "bench:run/test=capped_load"
+release = true
+
+[[fault]]
+patch   = "tests/bench_faults/allowance_34.patch"
+fails   = "bench:run/test=capped_load"
+release = true
+
+[[fault]]
+patch   = "tests/bench_faults/written_closed.patch"
 fails   = "bench:run/test=capped_load"
 release = true
 

@@ -14,7 +14,7 @@ module uci_sd_tb;
   localparam int          ENGINE_COUNT  = 3;
   localparam logic [63:0] ENGINE_FIELD  = 64'h0000_6000_0000_0000;
   localparam logic [27:0] NO_LEAF       = 28'hFFF_FFFF;
-  localparam logic [31:0] ID_VALUE      = 32'h5344_0102;
+  localparam logic [31:0] ID_VALUE      = 32'h5344_0103;
   localparam logic [31:0] RADIUS_RESET  = 32'h0FFF_FFFF;
   localparam logic [31:0] CAP_RESET     = 32'h0000_0400;
 
@@ -250,6 +250,10 @@ module uci_sd_tb;
   logic [63:0]  file_alt    [FILE_OCC];
   logic [31:0]  file_cycles [FILE_OCC];
 
+  // Results of one occasion at every cap from 0 to 1024, from NAME.caps.memh
+  logic [63:0]  cap_results [1025];
+  int           cap_results_occasion = -1;
+
   int           set_first   [string];
   int           set_size    [string];
   logic [31:0]  set_radius  [string];
@@ -321,6 +325,15 @@ module uci_sd_tb;
       set_write_value[name]   = file_cfg[7];
     end
 
+    // A set may give its first occasion at every cap
+    if (file_present({base, ".caps.memh"})) begin
+      for (int c = 0; c <= 1024; c++) begin
+        cap_results[c] = 64'hx;
+      end
+      $readmemh({base, ".caps.memh"}, cap_results);
+      cap_results_occasion = lib_count;
+    end
+
     set_first[name]  = lib_count;
     set_size[name]   = occasions;
     set_radius[name] = file_cfg[0];
@@ -389,6 +402,22 @@ module uci_sd_tb;
       store_beat[store_beat_count + i] = file_beat[i];
     end
     store_beat_count += beats;
+
+    if (cap_results_occasion == set_first[name]) begin
+      for (int c = 0; c <= 1024; c++) begin
+        if ($isunknown(cap_results[c]) || cap_results[c][63:48] != file_expect[0][63:48]) begin
+          fail($sformatf("case set %s: line %0d of caps.memh is missing or not of occasion 0", name, c));
+          finish_run();
+        end
+      end
+      if (file_cfg[1] > 32'd1024 || cap_results[file_cfg[1]] !== file_expect[0]) begin
+        fail($sformatf("case set %s: caps.memh at the set's cap differs from occasion 0", name));
+        finish_run();
+      end
+      for (int c = 0; c <= 1024; c++) begin
+        cap_results[c] &= ~ENGINE_FIELD;
+      end
+    end
   endtask
 
   function automatic int occasion_k(input int occasion);
@@ -413,6 +442,7 @@ module uci_sd_tb;
   int          exp_engine  [int];
   logic [63:0] exp_other   [int];
   logic [63:0] exp_got     [int];
+  bit          exp_open    [int];
   bit          exp_took_other [int];
   int          next_tag      = 1;
   int          outstanding   = 0;
@@ -639,6 +669,7 @@ module uci_sd_tb;
     exp_cycles[tag] = (kind == SEND_AS_IS) ? int'(lib_cycles[occasion]) : -1;
     exp_engine[tag] = -1;
     exp_other.delete(tag);
+    exp_open.delete(tag);
     exp_took_other[tag] = 1'b0;
     outstanding++;
 
@@ -793,7 +824,9 @@ module uci_sd_tb;
         return;
       end
     endcase
-    if (exp_other.exists(tag) && (word & ~ENGINE_FIELD) === (exp_other[tag] & ~ENGINE_FIELD)) begin
+    if (exp_open.exists(tag)) begin
+      // judged by the phase that sent it
+    end else if (exp_other.exists(tag) && (word & ~ENGINE_FIELD) === (exp_other[tag] & ~ENGINE_FIELD)) begin
       exp_took_other[tag] = 1'b1;
     end else if ((word & ~ENGINE_FIELD) !== (exp_word[tag] & ~ENGINE_FIELD)) begin
       if (exp_other.exists(tag)) begin
@@ -2383,66 +2416,279 @@ module uci_sd_tb;
     end
   endtask
 
-  // Early-ended occasions offered back to back while every engine runs a
-  // capped search with one slot free. Each one releases its slot as it ends,
-  // so the free slot of P's engine can be taken again and again during P's
-  // search. The K = 9 table of late_rows completes every row at level 8, so
-  // each K = 9 search issues rows in most cycles and runs to the cap.
-  // Occasion P must leave within 1,100 cycles of its last beat, with the
-  // result that it gives alone, and every early-ended occasion must give its
-  // error result.
-  localparam int     EARLY_ENDS   = 24;
-  localparam longint RETIRE_LIMIT = 1100;
+  // ===========================================================================
+  // Row writes beside a capped search
+  // ===========================================================================
 
-  task automatic capped_under_early_ends();
-    string  name;
-    int     first;
-    int     alone;
-    int     loaded;
-    int     others [2];
-    int     early [$];
-    int     errors;
-    longint alone_span;
-    longint loaded_span;
-    name = "late_rows";
-    load_set(name, "late_rows/");
-    load_table("late_rows/table.memh");
-    loaded_k = 0;
-    load_table_for(name);
-    configure_for(name);
-    first = set_first[name];
-    source_gap_max = 0;
-    out_ready_mode = 0;
+  // The K = 9 table of late_rows completes every row at level 8, so each K = 9
+  // search issues rows in most cycles and runs to the cap. The first occasion
+  // of the set (P) comes with its result at every cap.
+  localparam int     ROW_ALLOWANCE   = 32;
+  localparam longint RETIRE_LIMIT    = 1100;
+  localparam int     EARLY_ENDS      = 24;
+  localparam int     LATE_ROWS_K     = 9;
+  localparam int     EARLY_BEATS [4] = '{1, 2, 29, 56};
 
-    // P alone
-    alone = send_tracked(first, SEND_AS_IS, 0, 0);
-    wait_results(5000, 20);
-    alone_span = exp_result[alone] - exp_last[alone];
-
-    // P on engine 0 and one occasion on each other engine, then the early-ended ones
-    loaded = send_tracked(first, SEND_AS_IS, 0, 0);
-    others[0] = send_tracked(first + 1, SEND_AS_IS, 0, 0);
-    others[1] = send_tracked(first + 2, SEND_AS_IS, 0, 0);
-    for (int i = 0; i < EARLY_ENDS; i++) begin
-      early.push_back(send_tracked(first + i % 3, SEND_EARLY_LAST, 56, 0));
+  // Rows that the loader writes for an occasion with occ_tlast on beat
+  // last_beat. Row r completes on beat (464 r + 463) / 256, and the row that
+  // completes on the occ_tlast beat is not written.
+  function automatic int rows_before(input int last_beat);
+    int rows;
+    rows = 0;
+    for (int r = 0; r < 32; r++) begin
+      if ((464 * r + 463) / 256 < last_beat) begin
+        rows++;
+      end
     end
+    return rows;
+  endfunction
+
+  function automatic int send_early(input int occasion, input int last_beat);
+    if (last_beat == 0) begin
+      return send_tracked(occasion, SEND_ONE_BEAT, LATE_ROWS_K, 0);
+    end
+    return send_tracked(occasion, SEND_EARLY_LAST, last_beat, 0);
+  endfunction
+
+  // Result of P at the cap less the writes beyond the allowance
+  function automatic void expect_cut(input int tag, input int extra);
+    logic [63:0] word;
+    word = cap_results[int'(CAP_RESET) - extra];
+    word[63:48] = 16'(tag);
+    exp_word[tag] = word;
+    exp_cycles[tag] = -1;
+  endfunction
+
+  // P's span, and R, the first well-formed occasion after the early ends,
+  // which must load into engine 0 during P's search. Its rows must all be
+  // written before P ends, or the count of writes is not known.
+  task automatic check_retire(input string phase, input int p, input int r);
+    longint span;
+    span = exp_result[p] - exp_last[p];
+    note($sformatf("%s: P left %0d cycles after its last beat and %0d after its first; R went to engine %0d, first beat %0d cycles after P's, result %0d cycles after P's",
+                   phase, span, exp_result[p] - exp_accept[p], engine_of(r),
+                   exp_accept[r] - exp_accept[p], exp_result[r] - exp_result[p]));
+    if (span > RETIRE_LIMIT) begin
+      fail($sformatf("%s: P left %0d cycles after its last beat; the limit is %0d", phase, span,
+                     RETIRE_LIMIT));
+    end
+    if (engine_of(r) != 0) begin
+      fail($sformatf("%s: R went to engine %0d, not to the free slot of engine 0", phase,
+                     engine_of(r)));
+    end else if (exp_last[r] >= exp_result[p]) begin
+      fail($sformatf("%s: R did not load during P's search; its last beat was taken %0d cycles after P's result",
+                     phase, exp_last[r] - exp_result[p]));
+    end else if (exp_last[r] + 2 * RESULT_LATENCY_MAX >= exp_result[p]) begin
+      fail($sformatf("%s: R's last beat came only %0d cycles before P's result, too late to count its rows",
+                     phase, exp_result[p] - exp_last[r]));
+    end
+    if (exp_result[r] - exp_result[p] > RETIRE_LIMIT) begin
+      fail($sformatf("%s: R left %0d cycles after P; the limit is %0d", phase,
+                     exp_result[r] - exp_result[p], RETIRE_LIMIT));
+    end
+  endtask
+
+  // Longest interval between two results of one engine whose second occasion
+  // had its first beat taken before the first result left
+  task automatic check_intervals(input string phase);
+    note($sformatf("%s: longest interval between two results of one engine %0d cycles", phase,
+                   engine_interval_max));
+    if (engine_interval_max > RETIRE_LIMIT) begin
+      fail($sformatf("%s: an engine with an occasion waiting took %0d cycles between two results; the limit is %0d",
+                     phase, engine_interval_max, RETIRE_LIMIT));
+    end
+  endtask
+
+  // P searches on engine 0 and the next two occasions take engines 1 and 2.
+  // Q, with occ_tlast on last_beat, takes the free slot of engine 0 during P's
+  // search and ends with an error result. Nine well-formed occasions follow,
+  // all with no idle cycle. Release 1.3 kept engine 0 closed after Q's rows,
+  // so R waited for the end of P's search.
+  task automatic early_end_beside_search(input int last_beat);
+    string phase;
+    int    first;
+    int    p;
+    int    q;
+    int    others [$];
+    int    extra;
+    phase = $sformatf("early end on beat %0d beside a search", last_beat);
+    first = set_first["late_rows"];
+    accept_log.delete();
+    engine_interval_max = 0;
+
+    p = send_tracked(first, SEND_AS_IS, 0, 0);
+    for (int i = 1; i <= 2; i++) begin
+      others.push_back(send_tracked(first + i, SEND_AS_IS, 0, 0));
+    end
+    q = send_early(first + 3, last_beat);
+    for (int i = 3; i < 12; i++) begin
+      others.push_back(send_tracked(first + i, SEND_AS_IS, 0, 0));
+    end
+
+    // Engine 0 takes Q's rows and then the 32 of R during P's search. The
+    // allowance covers 32 of them, so P stops as if capped at 1024 less the
+    // rows of Q. This table finds no leaf in search cycles 992 to 1024, so
+    // these four cases give the result of P alone.
+    extra = rows_before(last_beat) + 32 - ROW_ALLOWANCE;
+    expect_cut(p, extra);
     wait_results(20000, 20);
-    loaded_span = exp_result[loaded] - exp_last[loaded];
 
-    if (engine_of(alone) != 0 || engine_of(loaded) != 0 || engine_of(others[0]) != 1 ||
-        engine_of(others[1]) != 2) begin
-      fail($sformatf("capped search under early ends: P alone, P, and the others went to engines %0d %0d %0d %0d, not 0 0 1 2",
-                     engine_of(alone), engine_of(loaded), engine_of(others[0]), engine_of(others[1])));
+    if (exp_accept[q] - exp_accept[p] != 3 * 58) begin
+      fail($sformatf("%s: Q's first beat was taken %0d cycles after P's, not 174, so the stream stalled",
+                     phase, exp_accept[q] - exp_accept[p]));
     end
-    note($sformatf("capped search under early ends: P left %0d cycles after its last beat alone and %0d under %0d early-ended occasions",
-                   alone_span, loaded_span, EARLY_ENDS));
-    if (loaded_span > RETIRE_LIMIT) begin
-      fail($sformatf("capped search under early ends: P left %0d cycles after its last beat, alone %0d; the limit is %0d",
-                     loaded_span, alone_span, RETIRE_LIMIT));
+    check_retire(phase, p, others[2]);
+    note($sformatf("%s: P expected at cap %0d", phase, int'(CAP_RESET) - extra));
+    check_intervals(phase);
+    check_assignment(phase);
+  endtask
+
+  // Search cycle in which P's result at the set's cap first shows a leaf
+  // that lies in reach of early ends beside it, or 0
+  function automatic int late_leaf_cycle();
+    for (int c = 1000; c >= 640; c--) begin
+      if (cap_results[c] !== cap_results[c - 1]) begin
+        return c;
+      end
     end
-    if (exp_got[loaded][47:0] !== exp_got[alone][47:0]) begin
-      fail($sformatf("capped search under early ends: P gave a result other than alone\n    alone    %s\n    loaded   %s",
-                     result_text(exp_got[alone]), result_text(exp_got[loaded])));
+    return 0;
+  endfunction
+
+  // Several occasions in a row end early on engine 0 during P's search, with
+  // rows beyond the allowance that cut P to the given cap. Well-formed
+  // occasions follow. Each early end releases its slot before the next first
+  // beat is taken, so rule 2 gives every one of them to engine 0, although an
+  // error result does not show its engine.
+  task automatic early_ends_in_a_row(input int cap);
+    string phase;
+    int    first;
+    int    p;
+    int    rows;
+    int    left;
+    int    beats [$];
+    int    early [$];
+    int    others [$];
+    phase = $sformatf("early ends in a row to cap %0d", cap);
+    first = set_first["late_rows"];
+    accept_log.delete();
+    engine_interval_max = 0;
+
+    // Two ends without a row, then beat 56 (30 rows) and one end for the rest
+    rows = int'(CAP_RESET) - cap;
+    left = rows;
+    beats = '{0, 1};
+    while (left >= rows_before(56)) begin
+      beats.push_back(56);
+      left -= rows_before(56);
+    end
+    if (left > 0) begin
+      int b;
+      b = 1;
+      while (rows_before(b) < left) begin
+        b++;
+      end
+      beats.push_back(b);
+    end
+
+    p = send_tracked(first, SEND_AS_IS, 0, 0);
+    for (int i = 1; i <= 2; i++) begin
+      others.push_back(send_tracked(first + i, SEND_AS_IS, 0, 0));
+    end
+    foreach (beats[i]) begin
+      early.push_back(send_early(first + 3 + i % 9, beats[i]));
+    end
+    for (int i = 3; i < 9; i++) begin
+      others.push_back(send_tracked(first + i, SEND_AS_IS, 0, 0));
+    end
+
+    // Engine 0 takes the rows of the early ends and the 32 of R
+    expect_cut(p, rows + 32 - ROW_ALLOWANCE);
+    wait_results(20000, 20);
+
+    check_retire(phase, p, others[2]);
+    if (exp_accept[early[0]] <= exp_last[p] + 2 * RESULT_LATENCY_MAX) begin
+      fail($sformatf("%s: the first early end came before P's search", phase));
+    end
+    note($sformatf("%s: %0d early ends with %0d rows, P expected at cap %0d", phase, early.size(),
+                   rows, cap));
+    check_intervals(phase);
+    check_assignment(phase);
+  endtask
+
+  // Early ends on beat 56 back to back beside P and beyond its end. Each one
+  // writes 30 rows, and the rows written before P stops cut it short. The
+  // ports give the beat of each row but not the cycle in which P stops, so
+  // the count is bounded by the rows completed up to P's result and up to
+  // RESULT_LATENCY_MAX cycles earlier. Two writes can fall between two search
+  // cycles, one of them in a stalled read, so P may stop up to two search
+  // cycles past its reduced cap.
+  task automatic capped_under_early_ends();
+    string       phase;
+    int          first;
+    int          p;
+    int          early [$];
+    int          errors;
+    int          rows_late;
+    int          rows_early;
+    int          cap_low;
+    int          cap_high;
+    logic [63:0] word_low;
+    logic [63:0] word_high;
+    phase = "capped search under early ends";
+    first = set_first["late_rows"];
+    accept_log.delete();
+    engine_interval_max = 0;
+
+    p = send_tracked(first, SEND_AS_IS, 0, 0);
+    void'(send_tracked(first + 1, SEND_AS_IS, 0, 0));
+    void'(send_tracked(first + 2, SEND_AS_IS, 0, 0));
+    for (int i = 0; i < EARLY_ENDS; i++) begin
+      early.push_back(send_early(first + i % 3, 56));
+    end
+    exp_open[p] = 1'b1;
+    exp_cycles[p] = -1;
+    wait_results(20000, 20);
+
+    // Beat b of an early end was taken b - 56 cycles from its last beat
+    rows_late = 0;
+    rows_early = 0;
+    foreach (early[i]) begin
+      for (int r = 0; r < rows_before(56); r++) begin
+        longint taken;
+        taken = exp_last[early[i]] - (56 - (464 * r + 463) / 256);
+        if (taken < exp_result[p]) begin
+          rows_late++;
+        end
+        if (taken < exp_result[p] - RESULT_LATENCY_MAX) begin
+          rows_early++;
+        end
+      end
+    end
+    cap_low = int'(CAP_RESET) - (rows_late > ROW_ALLOWANCE ? rows_late - ROW_ALLOWANCE : 0);
+    cap_high = int'(CAP_RESET) - (rows_early > ROW_ALLOWANCE ? rows_early - ROW_ALLOWANCE : 0) + 2;
+    if (cap_high > int'(CAP_RESET)) begin
+      cap_high = int'(CAP_RESET);
+    end
+    word_low = cap_results[cap_low];
+    word_high = cap_results[cap_high];
+    note($sformatf("%s: P left %0d cycles after its last beat, with %0d to %0d rows written beside it, for a cap of %0d to %0d",
+                   phase, exp_result[p] - exp_last[p], rows_early, rows_late, cap_low, cap_high));
+    if (exp_result[p] - exp_last[p] > RETIRE_LIMIT) begin
+      fail($sformatf("%s: P left %0d cycles after its last beat; the limit is %0d", phase,
+                     exp_result[p] - exp_last[p], RETIRE_LIMIT));
+    end
+    for (int c = cap_low; c <= cap_high; c++) begin
+      if (cap_results[c] !== word_low && cap_results[c] !== word_high) begin
+        fail($sformatf("%s: P's result changes more than once between caps %0d and %0d, so it is not judged",
+                       phase, cap_low, cap_high));
+        break;
+      end
+    end
+    if ((exp_got[p][47:0] & ~ENGINE_FIELD[47:0]) !== word_low[47:0] &&
+        (exp_got[p][47:0] & ~ENGINE_FIELD[47:0]) !== word_high[47:0]) begin
+      fail($sformatf("%s: P's result is not that of a cap from %0d to %0d\n    got      %s\n    cap %4d %s\n    cap %4d %s",
+                     phase, cap_low, cap_high, result_text(exp_got[p]), cap_low, result_text(word_low),
+                     cap_high, result_text(word_high)));
     end
     errors = 0;
     foreach (early[i]) begin
@@ -2451,9 +2697,11 @@ module uci_sd_tb;
       end
     end
     if (errors != EARLY_ENDS) begin
-      fail($sformatf("capped search under early ends: %0d error results for %0d early-ended occasions",
-                     errors, EARLY_ENDS));
+      fail($sformatf("%s: %0d error results for %0d early-ended occasions", phase, errors,
+                     EARLY_ENDS));
     end
+    check_intervals(phase);
+    check_assignment(phase);
   endtask
 
   // Overlapping rst_core_n and presetn pulses that end in either order or
@@ -2703,6 +2951,7 @@ module uci_sd_tb;
     int alone [$];
     int loaded [$];
     int capped_count;
+    int leaf_cycle;
     load_set("capped");
     load_set("workload");
     require_same_config("capped", "workload");
@@ -2744,6 +2993,28 @@ module uci_sd_tb;
       end
     end
 
+    // Row writes beside a capped search
+    load_set("late_rows", "late_rows/");
+    if (cap_results_occasion != set_first["late_rows"]) begin
+      fail("case set late_rows has no caps.memh");
+      finish_run();
+    end
+    load_table("late_rows/table.memh");
+    loaded_k = 0;
+    load_table_for("late_rows");
+    configure_for("late_rows");
+    source_gap_max = 0;
+    out_ready_mode = 0;
+    foreach (EARLY_BEATS[i]) begin
+      early_end_beside_search(EARLY_BEATS[i]);
+    end
+    leaf_cycle = late_leaf_cycle();
+    if (leaf_cycle == 0) begin
+      fail("late_rows: P gains no leaf between search cycles 640 and 1000 (caps.memh)");
+    end else begin
+      early_ends_in_a_row(leaf_cycle - 1);
+      early_ends_in_a_row(leaf_cycle);
+    end
     capped_under_early_ends();
     check_counters("after the capped load");
     check_idle_status("after the capped load");
@@ -4191,6 +4462,7 @@ module uci_sd_tb;
     case (test_name)
       "apb":       limit_ns = 150000.0;
       "capped":    limit_ns = 70000.0;
+      "capped_load": limit_ns = 120000.0;
       "chain":     limit_ns = 40000.0;
       "errors":    limit_ns = 90000.0;
       "reset_apb": limit_ns = 30000.0;
