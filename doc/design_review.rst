@@ -421,7 +421,83 @@ used a small cycle model of the chain rules. Four findings were made.
        logic has left reset.
      - Interface reference, section 3.3
 
-7. Rejected finding
+7. Findings on the row-write count of release 1.4
+=================================================
+
+Release 1.4 counts the row writes after the 32nd of a search against
+``CYCLE_CAP`` and opens an engine's free slot again during its search
+(specification, section 4.3, and interface reference, section 5.2). The
+change was reviewed on its RTL by reading the requirements with sections 4
+and 5 of the specification and sections 3 and 5 of the interface reference,
+and by running cases through the RTL with a directed testbench of the ports:
+the stream of the reported case, runs of occasions that end early on beats
+2 to 57, idle gaps swept by one cycle, caps from 0 to 1024, two local results
+ready in one cycle, and random well-formed and mixed streams. Four findings
+were made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The capped result of a search that meets more than 32 row writes
+       depends on the cycle of each write against the search. With
+       ``CYCLE_CAP`` 900, one more idle cycle before a one-row occasion
+       that ends early moves its write by one cycle and changes P's result.
+       With ``CYCLE_CAP`` 995, the two orders that the chain stage may give
+       an error result and an engine result ready in one cycle give the
+       next search 524 or 529 search cycles.
+     - medium
+     - The specification states the result as that of the search capped at
+       some j within a range given by the rows written beside it, together
+       with the rows that an early-ended occasion writes and when.
+     - Bench ``capped_load``, phases early end on beat b beside a search,
+       early ends in a row to caps 895 and 896 (exact), and capped search
+       under early ends (range)
+   * - C2
+     - Occasions that end early cut a capped search short. With 24 occasions
+       ended on beat 56 beside it, P makes 593 search cycles instead of
+       1,024 and returns another leaf. At ``CYCLE_CAP`` 896, one occasion
+       ended on beat 2 changes P's result. The ports do not show that a
+       result was shortened.
+     - medium
+     - None in the RTL. The rows of an occasion that ends early take the row
+       store port from the search, and either the search loses those cycles
+       or it runs past its budget, or the engine waits idle, as in release
+       1.3. Losing search cycles keeps the 1,100-cycle interval. A counter
+       of shortened searches would be a new register. Counting only the
+       writes that delay an issue, or allowing 48 writes before counting,
+       would lose fewer cycles and were not taken for this release. The
+       README lists the loss.
+     - Bench ``capped_load``, phases early ends in a row to caps 895 and
+       896 and capped search under early ends
+   * - C3
+     - The cap can be reached in a delayed issue that is followed by another,
+       and the search ends at the next search cycle, so a search lasts up to
+       ``CYCLE_CAP`` + 34 cycles, not + 32. With 1,024 that is 1,058 cycles,
+       and the result leaves 1,066 cycles after the last beat.
+     - low
+     - The specification gives ``CYCLE_CAP`` + 34 and 1,063 cycles for the
+       interval, within 1,100. Ending the search in a delayed issue that
+       counts would keep + 32, but needs another layout run, and was not
+       taken for this release.
+     - Bench ``capped_load``, span of P from its last beat in every phase
+       of verification plan, section 3.1
+   * - C4
+     - Three bench faults of the sign-off configuration no longer apply to
+       the RTL, and the bench expected the old ``ID``.
+     - low
+     - The faults are written again for the new lines, the fault of release
+       1.3's rule is replaced by faults of the count, and the bench expects
+       0x53440103.
+     - Release run, which plants the 27 bench faults
+
+8. Rejected finding
 ===================
 
 Binding utilization and skew to the sign-off tool's own figures was considered

@@ -281,11 +281,13 @@ cycle 1 of the next search is the sixth cycle after the last search cycle of
 the previous one.
 
 A row write into an engine's other slot during a search can delay the
-search by one cycle, which is not counted as a search cycle (specification,
-section 4.3). An engine that has taken a row write during its current search
-therefore takes no other occasion until that search ends (section 5.2), so
-the rows of at most one occasion, 32 writes, meet one search, also when
-occasions end early and release their slot (section 3.2).
+search by one cycle. The first 32 row writes of a search are not counted
+against ``CYCLE_CAP``, and each later one counts as a search cycle
+(specification, section 4.3). A well-formed occasion has 32 rows and only
+one occasion loads beside a search, so only occasions that end early
+(section 3.2) can bring more. A capped search then stops after fewer search
+cycles and may return another leaf than the occasion alone would, but it
+still leaves within the time that the cap allows.
 
 An occasion is searched with the table words copied into its bank. A table
 write after the copy has ended therefore applies only to occasions that start
@@ -298,18 +300,18 @@ At the first beat of an occasion with a good K the loader chooses the engine
 as follows.
 
 1. The lowest-numbered engine with both slots free and no table copy running.
-2. Otherwise, the lowest-numbered engine with one slot free, no table copy
-   running, and no row written during its current search.
+2. Otherwise, the lowest-numbered engine with one slot free and no table copy
+   running.
 3. Otherwise, ``occ_tready`` stays low until one of the above holds.
 
 The occasion takes slot 0 of that engine if it is free, otherwise slot 1.
-The third condition of rule 2 never applies to well-formed occasions, because
-an occasion loaded during a search keeps its slot until its own search ends.
 
 The loader takes first beats one at a time in stream order, so two occasions
 never compete for a slot in the same cycle. When one slot is left, the next
 occasion with a good K takes it, and the one after it waits until a search
-ends or an errored occasion releases its slot.
+ends or an errored occasion releases its slot. A slot that an errored
+occasion releases during the search of the engine's other occasion is taken
+at once, so the next occasion loads while that search runs.
 
 5.3 Result chain
 ----------------
@@ -351,18 +353,21 @@ the requests meet (verification plan, section 3).
      - Outcome
      - Bench run
    * - Row write and row read of one engine in one cycle
-     - The write goes first. The read waits one cycle, and that cycle is not
-       counted as a search cycle.
+     - The write goes first and the read waits one cycle. The first 32 row
+       writes of a search are not counted against ``CYCLE_CAP``, and each
+       later one counts as one search cycle (specification, section 4.3).
      - ``capped_load`` (capped results are the same alone and under row
-       writes) and ``capped`` (exact capped results)
+       writes, and the phases early ends in a row to caps 895 and 896) and
+       ``capped`` (exact capped results)
    * - Occasions that end early and a searching engine's free slot
-     - An engine that has taken a row write during its search takes no other
-       occasion until the search ends (sections 5.1 and 5.2).
-     - ``capped_load`` (phase capped search under early ends). With a K = 9
-       table whose searches all reach the cap, occasion P runs alone and
-       then with one occasion on each other engine and 24 occasions ended on
-       beat 56. P leaves within 1,100 cycles of its last beat with the result
-       that it has alone, and the 24 error results arrive.
+     - Each takes the free slot at once (section 5.2). Row writes after the
+       32nd of the search shorten it (section 5.1).
+     - ``capped_load`` (phases early end on beat b beside a search, early
+       ends in a row, and capped search under early ends). The next
+       well-formed occasion goes to the free slot, each engine with an
+       occasion waiting retires one within 1,100 cycles, and P leaves within
+       1,100 cycles of its last beat with the result of its reduced cap
+       (verification plan, section 3.1).
    * - Two occasions loaded in one engine
      - They are searched in the order in which they were loaded (section 5.1).
      - ``workload`` loads both slots of every engine. In every run the
@@ -547,7 +552,7 @@ core reset.
    * - 0x000
      - ``ID``
      - RO
-     - 0x53440102
+     - 0x53440103
      - Identification
    * - 0x004
      - ``RADIUS_INIT``

@@ -135,13 +135,31 @@ search that ends in cycle ``CYCLE_CAP`` exactly is not capped. With
 A row write into the engine's other slot takes the row store port for one
 cycle. When the engine had a row ready to issue in that cycle, the issue waits
 one cycle, and that cycle is not a search cycle. A row write in any other cycle
-delays nothing and the cycle counts. A capped result therefore does not depend
-on other traffic, and the reference model predicts it exactly.
+delays nothing and the cycle counts.
 
-An engine that has taken a row write during its current search is given no
-other occasion until the search ends (interface reference, sections 5.1 and
-5.2). An occasion writes at most 32 rows, so no search is delayed by more
-than 32 row writes, also when occasions end early and release their slot.
+The engine counts the row writes that it takes from search cycle 1 to the
+end of the search. The first 32 count nothing. Each later one adds one to
+the count of search cycles from the next cycle on, whether or not it delayed
+an issue. With X such writes taken before search cycle j, the search stops in
+the first search cycle j in which j + X reaches ``CYCLE_CAP``. Its result is
+that of the same search capped at j.
+
+An occasion has 32 rows and only one occasion loads beside a search, so X
+stays 0 for well-formed traffic. A capped result then does not depend on
+other traffic, and the reference model predicts it exactly. Only occasions
+that end early and release their slot during the search (interface
+reference, sections 3.2 and 5.2) can make X greater than 0. Such an occasion
+writes the rows completed before its ``occ_tlast`` beat, one row for
+``occ_tlast`` on beat 2 and 30 for beat 56, each two cycles after the beat
+that completes it or later while an error result waits for the chain. Which
+of these writes fall inside the search depends on cycles that the ports do
+not fix, such as the order of two results at the chain stage. With W rows
+written into the engine between the occasion's last beat and its result, the
+result is therefore that of the search capped at some j from
+``CYCLE_CAP`` − (W − 32) to ``CYCLE_CAP``. The cap can be reached in a delayed issue,
+and the search then ends at the next search cycle, up to two cycles later, so
+it lasts at most ``CYCLE_CAP`` + 34 cycles however many such occasions meet
+it.
 
 4.4 Throughput
 --------------
@@ -151,9 +169,11 @@ the chain. With no other traffic on the chain, search cycle 1 of the next
 search is the sixth cycle after the last search cycle of the previous one.
 One occasion takes at most 1,024 search cycles, 32 cycles of row writes
 (section 4.3) and the hand-over, 1,061 cycles in all, within the 1,100
-cycles that the requirements allow. This holds for an engine whose next
-occasion is loaded when its search ends and whose result enters the chain
-stage at once. In a column, a result can wait on the chain while the copies
+cycles that the requirements allow. With occasions that end early beside the
+search it takes at most 1,063 cycles (section 4.3). This holds for an engine
+whose next occasion is loaded when its search ends and whose result enters
+the chain stage at once. An occasion that ends early releases the engine's
+free slot at once, so the next occasion still loads during the search. In a column, a result can wait on the chain while the copies
 above send their own results (interface reference, section 5.3), and that
 wait adds to the interval.
 
