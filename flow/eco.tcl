@@ -227,11 +227,20 @@ for {set round 0} {$round < 400} {incr round} {
   }
   if {$path eq ""} break
 
-  set done 0
+  # A swap updates the timer, which frees the path and its points, so the
+  # path is read whole before the first swap (r36 stopped on a freed point)
+  set endpoint [get_full_name [get_property $path endpoint]]
+  set path_slack [get_property $path slack]
+  set path_cells {}
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
     if {[get_property $pin direction] ne "output"} continue
-    set cell [get_cells -of_objects $pin]
+    lappend path_cells [get_full_name [get_cells -of_objects $pin]]
+  }
+
+  set done 0
+  foreach cell_name $path_cells {
+    set cell [get_cells $cell_name]
     set inst [sta::sta_to_db_inst $cell]
     set name [$inst getName]
     set master [[$inst getMaster] getName]
@@ -255,7 +264,7 @@ for {set round 0} {$round < 400} {incr round} {
     break
   }
   if {!$done} {
-    dict set unrepaired [get_full_name [get_property $path endpoint]] [get_property $path slack]
+    dict set unrepaired $endpoint $path_slack
   }
 }
 puts "Hold swaps: [dict size $hold_swapped] cells in $round rounds"
