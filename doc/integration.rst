@@ -10,15 +10,16 @@ are placed in a column beside the PUSCH demapper, abutted north to south, and
 pass their results up a shared result chain (specification, section 1). The
 macro has one supply pair (VDD, VSS) and two asynchronous clocks.
 
-This document describes release 1.3, whose layout carries spare cells for
+This document describes release 1.4, whose layout carries spare cells for
 metal-only fixes (specification, section 9.1). The routed, clock, drop,
 scan-chain and model figures of sections 2 to 11 come from r28, the release
-build of 1.1, and section 14 gives those of r35, the release build of 1.3,
-where they moved. The outline, pin, grid and obstruction figures were read
-from the databases of r21, a build of the current outline, and r28 and r35
-have the same pins, grid and abstract. The power grid database holds the
-pins placed at floorplan together with the supply pins. Sections 12 to 14
-give what changed for an integrator in releases 1.1, 1.2 and 1.3.
+build of 1.1, and sections 14 and 15 give those of r35 and r36, the release
+builds of 1.3 and 1.4, where they moved. The outline, pin, grid and
+obstruction figures were read from the databases of r21, a build of the
+current outline, and r28, r35 and r36 have the same pins, grid and
+abstract. The power grid database holds the pins placed at floorplan
+together with the supply pins. Sections 12 to 15 give what changed for an
+integrator in releases 1.1 to 1.4.
 
 2. Views
 ========
@@ -656,7 +657,8 @@ following changes.
 * An engine that has taken a row write during its current search is not
   given another occasion until the search ends. With well-formed occasions
   the assignment is that of 1.2. After an occasion that ended early the next
-  one can go to another engine, or wait at its first beat.
+  one can go to another engine, or wait at its first beat. Release 1.4
+  replaces this rule (section 15).
 * Pins, pin order, outline, supply pins and obstructions are unchanged. The
   abstract of r35 equals that of 1.1 and 1.2 byte for byte.
 * The GDS is new in every layer, with the cells placed and routed again.
@@ -722,7 +724,87 @@ A top level that was closed on the views of 1.2 must be timed again with
 those of 1.3. A column may mix copies of 1.2 and 1.3, since bit 47 of a passing word leaves
 a copy as it arrived. Software tells the releases apart by ``ID``.
 
-15. Status
+15. Changes in release 1.4
+==========================
+
+Release 1.4 counts each row write that a search takes after its 32nd as a
+search cycle, and gives a slot that an errored occasion releases during a
+search to the next occasion at once (specification, section 4.3, and
+interface reference, section 5.2). ``ID`` reads 0x53440103. Its layout is
+built anew from these sources with the flow, outline, pins and spare cells
+of 1.1. For an integrator the following changes.
+
+* With well-formed occasions nothing changes at the ports. Capped results,
+  the assignment and the interval are those of 1.3.
+* An occasion that ends early no longer closes the engine whose free slot
+  it took. The next occasion goes to that slot and loads during the search,
+  so every engine with an occasion waiting retires one within 1,100 cycles.
+* A capped search that meets more than 32 row writes, which only occasions
+  that end early can bring, stops after fewer search cycles and can return
+  another leaf than the occasion alone. The ports do not show this. A
+  search lasts at most ``CYCLE_CAP`` + 34 cycles.
+* Pins, pin order, outline, supply pins and obstructions are unchanged. The
+  abstract of r36 equals that of 1.1 to 1.3 byte for byte.
+* The GDS is new in every layer, with the cells placed and routed again.
+* Every arc of the six timing models moved. The following table gives the
+  least and the most change of the late models' arcs at SS, new less old,
+  for each group of ports (``scripts/liberty_diff.py`` against the views of
+  1.3). At TT and FF the largest change is +95.4 ps and +72.3 ps
+  (``occ_tdata[124]`` setup). The pin capacitances moved by up to 1.29 fF
+  (``occ_tdata[142]``).
+* The tree's insertion delay is 341.6 ps and its skew 55.7 ps at SS (r35:
+  322.1 and 56.7 ps). The north and south chain registers lie 9.6 ps apart
+  (r35: 7.2 ps). The repair stage moved the clock gate of the chain stage's
+  skid bank from SLVT to LVT, and the output bank's gate stays SLVT, where
+  1.3 had it RVT, so ``chain_out_ready`` and ``chain_in_valid`` need their
+  setup 74.0 and 45.7 ps later than in 1.3.
+* The models match the block within 2.4 ps at SS, 1.8 ps at TT and 1.3 ps
+  at FF.
+* Two abutted copies keep 276.7 ps of chain setup at SS and 76.9 ps of chain
+  hold at FF on the models, against 207.4 and 56.9 ps for 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Ports and arc
+     - Change at SS (ps)
+   * - ``chain_in_data`` setup
+     - -61.7 to +88.5
+   * - ``chain_in_data`` hold
+     - -29.9 to +33.0
+   * - ``chain_in_valid`` setup, hold
+     - -45.7, +5.7
+   * - ``chain_out_ready`` setup, hold
+     - -74.0, +34.4
+   * - ``chain_out_data`` clock-to-output
+     - +19.2 to +33.9
+   * - ``chain_out_valid``, ``chain_in_ready`` clock-to-output
+     - +30.9, -14.8
+   * - ``occ_tdata``, ``occ_tuser`` setup
+     - -88.6 to +136.2
+   * - ``occ_tdata``, ``occ_tuser`` hold
+     - -111.5 to +42.1
+   * - ``occ_tvalid`` setup, hold
+     - +88.0, +15.3
+   * - ``occ_tlast`` setup, hold
+     - +35.6, -58.1
+   * - ``occ_tready`` clock-to-output
+     - +46.1
+   * - ``apb_*`` inputs, setup and hold
+     - -35.1 to +30.1
+   * - ``apb_*`` outputs, clock-to-output
+     - -59.4 to -8.0
+   * - ``scan_out`` clock-to-output
+     - -82.7 to +53.0
+   * - ``clk_core`` maximum, minimum clock tree path
+     - +21.7, +10.7
+
+A top level that was closed on the views of 1.3 must be timed again with
+those of 1.4. A column may mix copies of 1.3 and 1.4. Software tells the
+releases apart by ``ID``.
+
+16. Status
 ==========
 
 Release 1.0 is the layout of r25, ``make signoff`` in a clean clone of commit
@@ -759,3 +841,12 @@ run catching all 24 bench faults, and the clock, floorplan and spare, scan,
 four-state, model, abutted and flat checks pass on it
 (runs/r35_chain_clock_models.rst). The committed abstract and models in
 views/ are those that r35 built.
+
+Release 1.4 is the layout of r36, built in a clean clone from an empty
+build folder at commit 668943d, with the repair, finishing and view stages
+at commit 9fc03ca and the sign-off target at commit bd744dc. Its sign-off run and the release run give
+SIGNOFF PASS, the release run catching all 27 bench faults, and the clock,
+floorplan and spare, scan, four-state, model, abutted and flat checks pass
+on it
+(runs/r36_release_1_4.rst). The committed abstract and models in views/ are
+those that r36 built.

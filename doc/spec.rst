@@ -330,8 +330,9 @@ The tree builder balances the chain stage's output and skid banks only to the
 block's skew. After routing, the repair stage therefore slows the branch of
 the earliest chain registers by threshold swaps of clock cells that clock
 chain registers alone, until they lie within 10 ps at SS or no swap narrows
-them further. No wire changes. In release 1.3 the output bank's clock gate
-became an RVT cell this way.
+them further. No wire changes. In release 1.4 the skid bank's clock gate
+became an LVT cell this way, and the chain registers lie 9.6 ps apart at SS
+in r36.
 
 7. Port timing
 ==============

@@ -355,3 +355,12 @@ their rows are empty.
      - 0
      - 36,774
      - r35_chain_clock_models.rst
+   * - r36
+     - release 1.4: the flow from an empty build folder in a clean clone to the views, the repair stage again after its hold loop was mended, then ``make signoff`` and the release run with 27 bench faults
+     - +6.7
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 36,774
+     - r36_release_1_4.rst
