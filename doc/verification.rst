@@ -151,7 +151,12 @@ ends with ``BENCH PASS`` or ``BENCH FAIL``. All runs together take under
        cycle after the reset ends. A beat, a chain word and a free output are
        offered in every cycle while ``rst_core_n`` falls at four points of a
        cycle, and in pulses low at one clock edge only (phase ports closed
-       in reset)
+       in reset). A capped search of K = 3 at ``CYCLE_CAP`` 128 is sent once
+       without a reset and then ten times, with ``rst_core_n`` falling in ten
+       successive cycles up to the one in which the result left
+       ``chain_out`` without a reset. ``RESULTS_SENT`` and
+       ``CAPPED_RESULTS`` must read 0 after each reset (phase capped result
+       at a core reset)
    * - ``reset_apb``
      - ``presetn`` pulses shorter than one ``pclk`` period during an access,
        and an access in the first cycle after the reset ends. Overlapping
@@ -251,7 +256,7 @@ such a metric.
 
 Every concurrent-request, reset and port rule of the bench has a fault in
 tests/bench_faults that turns one of its checks from pass to fail. The
-sign-off configuration plants each of the 27 faults at a release run and
+sign-off configuration plants each of the 28 faults at a release run and
 names the run that must fail. The faults are listed in the following table.
 
 .. list-table::
@@ -317,6 +322,9 @@ names the run that must fail. The faults are listed in the following table.
      - An engine that took a row write during its search gets no other
        occasion until the search ends
      - ``capped_load``
+   * - ``capped_kept``
+     - The ``CAPPED_RESULTS`` event keeps its value through a core reset
+     - ``reset_core``
 
 ``turns_local_first`` and ``reset_ports_late`` give the behaviour of release
 1.2, and so does ``rows_uncounted`` for the count of row writes.
@@ -356,6 +364,19 @@ follows, and so do beats 29 and 56. Beat 1 passes, because Q writes no row.
   below the two-period minimum, give the synchronizer the input of a
   two-period pulse whose fall the first flop resolves late. Only these
   pulses catch ``reset_ports_early``.
+* Capped result at a core reset judges the counters, not the chain stage.
+  The ports do not show in which cycle the stage took the result, which is
+  dropped at every step with ``rst_core_n`` falling three or more cycles
+  before the edge at which it leaves without a reset. The bench takes that
+  edge from a run without a reset, and requires the result to leave at the
+  first steps and to be dropped at the last three at least. With the
+  synchronizer of the interface reference, section 7.1, only the step with
+  the fall four cycles before that edge has the stage take the result in the
+  last cycle before the logic's reset (five cycles for a first flop that
+  resolves late), so a reset lost on the ``RESULTS_SENT`` or
+  ``CAPPED_RESULTS`` event shows at that step alone. ``rst_core_n`` falls at
+  one point of the cycle, 0.8 of a cycle after an edge, with one engine
+  searching and no passing traffic.
 * An error result carries engine 0, so the ports do not show which engine
   took an occasion that ended early. The bench counts the rows of every
   early end into engine 0, as the assignment rule gives when each early end

@@ -300,6 +300,13 @@ patch   = "tests/bench_faults/written_closed.patch"
 fails   = "bench:run/test=capped_load"
 release = true
 
+# The CAPPED_RESULTS event of a capped result taken as the core logic enters
+# reset, kept through the reset
+[[fault]]
+patch   = "tests/bench_faults/capped_kept.patch"
+fails   = "bench:run/test=reset_core"
+release = true
+
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------

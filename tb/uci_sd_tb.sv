@@ -3754,6 +3754,99 @@ module uci_sd_tb;
     end
   endtask
 
+  // Capped result due as the core logic enters reset. R is the edge at which
+  // the result leaves chain_out without a reset, and step j lets rst_core_n
+  // fall j cycles before it. One step has the chain stage take the result in
+  // the last cycle before the logic's reset, and no result follows the reset,
+  // so both result counters must read 0 at every step.
+  localparam int CAPPED_RESET_STEPS = 10;
+
+  task automatic capped_result_at_reset();
+    string       name;
+    string       left;
+    string       dropped;
+    int          occasion;
+    int          k;
+    int          tag;
+    int          last_left;
+    bit          out_of_order;
+    longint      latency;
+    longint      target;
+    logic [31:0] sent;
+    logic [31:0] capped;
+    name = "capped result at a core reset";
+    left = "";
+    dropped = "";
+    last_left = -1;
+    out_of_order = 1'b0;
+    source_gap_max = 0;
+    out_ready_mode = 0;
+
+    // The capped occasion of the lowest K
+    occasion = -1;
+    k = 12;
+    for (int i = 0; i < set_size["cap_small"]; i++) begin
+      int candidate;
+      candidate = set_first["cap_small"] + i;
+      if (occasion_capped(candidate) && !lib_expect[candidate][40] && lib_length[candidate] == 58 &&
+          occasion_k(candidate) < k) begin
+        occasion = candidate;
+        k = occasion_k(candidate);
+      end
+    end
+    if (occasion < 0) begin
+      fail({name, ": case set cap_small has no capped occasion"});
+      return;
+    end
+    load_table_k(k);
+
+    // Edge of the result without a reset
+    configure_for("cap_small");
+    tag = send_tracked(occasion);
+    wait_result_of(tag, 5000);
+    latency = exp_result[tag] - exp_last[tag];
+
+    for (int j = 0; j < CAPPED_RESET_STEPS; j++) begin
+      // CYCLE_CAP is back at its reset value after each reset
+      configure_for("cap_small");
+      tag = send_tracked(occasion);
+      wait_last_beat(tag, 2000);
+      target = exp_last[tag] + latency - j;
+      while (core_cycle < target) begin
+        @(negedge clk_core);
+      end
+      pulse_core_reset(0.3 * core_period, 3.3);
+      core_cycles(8);
+      check_id("a core reset at a capped result");
+      apb_read(ADDR_RESULTS_SENT, sent);
+      apb_read(ADDR_CAPPED_RESULTS, capped);
+      if (sent !== 32'd0 || capped !== 32'd0) begin
+        fail($sformatf("%s, rst_core_n falling %0d cycle(s) before the result's edge: CAPPED_RESULTS reads %08h and RESULTS_SENT %08h after the reset, with no result since",
+                       name, j, capped, sent));
+      end
+      if (exp_state[tag] == TAG_RECEIVED) begin
+        left = {left, $sformatf(" %0d", j)};
+        out_of_order |= (dropped != "");
+        last_left = j;
+        if (exp_result[tag] - exp_last[tag] != latency) begin
+          fail($sformatf("%s, rst_core_n falling %0d cycle(s) before the result's edge: the result left %0d cycles after the last beat, not %0d",
+                         name, j, exp_result[tag] - exp_last[tag], latency));
+        end
+      end else begin
+        dropped = {dropped, $sformatf(" %0d", j)};
+      end
+      forget_dropped();
+    end
+    note($sformatf("%s: result %0d cycles after the last beat without a reset; with rst_core_n falling j cycles before that edge it left at j =%s and was dropped at j =%s",
+                   name, latency, left == "" ? " none" : left, dropped == "" ? " none" : dropped));
+
+    // Steps must span the cycle in which the result leaves its engine
+    if (last_left < 0 || out_of_order || last_left + 3 >= CAPPED_RESET_STEPS) begin
+      fail($sformatf("%s: the steps miss the moment the result leaves its engine (left at j =%s, dropped at j =%s)",
+                     name, left == "" ? " none" : left, dropped == "" ? " none" : dropped));
+    end
+  endtask
+
   task automatic run_reset_core();
     logic [31:0] value;
     logic [31:0] earlier;
@@ -3769,6 +3862,7 @@ module uci_sd_tb;
     real         widths [10];
     load_set("sparse");
     load_set("workload");
+    load_set("cap_small");
     require_reset_config("sparse");
     require_reset_config("workload");
     load_table_for("sparse");
@@ -3834,6 +3928,10 @@ module uci_sd_tb;
     // Pulses with a beat and a chain word offered in every cycle
     ports_closed_in_reset();
     check_counters("after the resets with busy ports");
+
+    // A capped result due as the core logic enters reset
+    capped_result_at_reset();
+    check_counters("after the resets at a capped result");
 
     // Pulses during register writes and reads
     offsets = '{2.3, 9.1, 14.2, 17.9, 21.6, 26.3, 33.7, 41.2, 48.8, 57.4};
