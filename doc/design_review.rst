@@ -495,7 +495,7 @@ were made.
      - The faults are written again for the new lines, the fault of release
        1.3's rule is replaced by faults of the count, and the bench expects
        0x53440103.
-     - Release run, which plants the 27 bench faults
+     - Release run, which plants every bench fault
 
 8. Rejected finding
 ===================

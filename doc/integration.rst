@@ -850,3 +850,13 @@ floorplan and spare, scan, four-state, model, abutted and flat checks pass
 on it
 (runs/r36_release_1_4.rst). The committed abstract and models in views/ are
 those that r36 built.
+
+Release 1.4.1 (commit 6f16e65) changes the testbench, its sign-off
+configuration and the documents only. The run ``reset_core`` checks that a
+core reset that hits as a capped result is taken into the chain stage
+leaves ``RESULTS_SENT`` and ``CAPPED_RESULTS`` at 0. Nothing changes for an
+integrator. The pins, the outline, the views and ``ID`` are those of 1.4,
+and r37 rebuilt the layout from an empty build folder with all seven views
+equal to the committed ones. Its sign-off run and the release run give
+SIGNOFF PASS, the release run catching all 28 bench faults, and the project's
+checks pass on it (runs/r37_release_1_4_1.rst).

@@ -364,3 +364,12 @@ their rows are empty.
      - 0
      - 36,774
      - r36_release_1_4.rst
+   * - r37
+     - release 1.4.1: the flow from an empty build folder in a clean clone to the views, equal to r36, then ``make signoff`` with the bench phase capped result at a core reset and the release run with 28 bench faults
+     - +6.7
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 36,774
+     - r37_release_1_4_1.rst
